@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who were
+given only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they could show.
+A second review of the same plan added cases 9 to 12. The specification that followed, with the
+change of case 13, was reviewed in the same way, which gave cases 14 to 20.
+Every fix below is in the specification, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 32 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Pass two sent one pixel record a cycle, so a one-sector tile closed its sector only after
+       17 records. A flat tile reached the pins at about cycle 32 and a ramp at 28, against 24.
+     - serious
+     - Pass two packs whole records into 128-bit slots (two a cycle, see 13), the packer closes
+       the last sector at the coded length, and pass one takes an arriving tile from the write
+       data when idle. The latency walk is given per tile class.
+     - bench run ``test=latency`` (``FIGURE latency_cycles``)
+   * - 2
+     - A registered acknowledge per sector let a pipe have one sector in flight, one every 4
+       cycles. A raw tile then took 36 cycles and the block fell to 7.1 tiles per 32 cycles on
+       traffic averaging 6 sectors.
+     - serious
+     - Two sector credits per pipe into a two-entry buffer at the top, so a pipe sends a sector
+       every second cycle.
+     - ``test=workload``, ``test=backpressure``
+   * - 3
+     - The channels served fixed halves of the pipes. Raw tiles all in one half gave that channel
+       36 sectors per 32 cycles, and the block ran at 7.1 tiles.
+     - serious
+     - Both channels merge all pipes, and a tile stays on the channel of its first sector.
+     - ``test=workload`` (raw tiles on four pipes), ``test=allraw``
+   * - 4
+     - The busiest cut of a 40 um strip carried the fragment bus, two column sector buses and the
+       tags, 1,140 wires or 78% of the M4 and M6 tracks.
+     - serious
+     - One 2:1 sector mux per column, so one bus a column crosses the strip, and a strip of
+       about 55 um.
+     - top global route congestion, recorded in runs/
+   * - 5
+     - Five hold buffers on each of the pipe's 864 SRAM inputs would add about 4,300 cells.
+     - serious
+     - The SRAM clock pins hang on an early branch of the pipe's tree, about 65 ps ahead of the
+       registers.
+     - pipe clock tree run, recorded in runs/ (not run yet)
+   * - 6
+     - A core reset in mid-tile left the blender on beat 2, which the distributor took as beat 0,
+       so every later tile was made of halves of two tiles.
+     - serious
+     - ``frag_first`` on the first beat, beats dropped after reset until one is marked first,
+       and framing errors counted.
+     - ``test=core_reset``, ``test=framing``
+   * - 7
+     - With ``ahb_hresetn`` synchronized, the slave stayed in reset for two or three edges after
+       the master could start, and a first write completed OKAY and was lost.
+     - serious
+     - ``ahb_hresetn`` resets the ``hclk`` side directly.
+     - ``test=fabric_reset`` (access in the first cycle after the reset)
+   * - 8
+     - A core reset cleared the crossing's acknowledge after one core cycle, so a read in flight
+       ended OKAY with a reset value or ERROR depending on the clock phase.
+     - moderate
+     - The core side of the crossing is not cleared by ``rst_n``.
+     - ``test=crossing_reset``
+   * - 9
+     - A pipe's tile A waited for channel 0 while its next tile B was accepted on channel 1. A
+       per-pipe count of accepted last sectors then released A's tag before A's sector was
+       written, and matching by ID instead left B's tag waiting for ever.
+     - serious
+     - A pipe's new tile may change channel only after its previous tile's last sector is
+       accepted, and the top counts accepted last sectors per pipe with the pipe number carried
+       through the output buffers.
+     - ``test=channels``
+   * - 10
+     - With each channel's choice over its own pins and both channels fed by all four columns,
+       the cut between the channel 0 pins and the fragment pins carried about 1,700 wires, 86%
+       of the tracks, needing a strip of about 79 um and a die of 1.31:1.
+     - serious
+     - Each half selects one of its two column sectors for the far channel before the centre, so
+       one bus crosses each way and the cut returns to about 1,160 wires.
+     - top global route congestion, recorded in runs/
+   * - 11
+     - A fabric reset 50 ps before the core sampled a request's address and data cleared them, so
+       the core wrote a mixture of old and cleared bits, possibly to another register.
+     - serious
+     - The held address, direction and write data are not reset and load only when a request
+       starts.
+     - ``test=fabric_reset`` (reset in each cycle of a transfer)
+   * - 12
+     - A write that started before the ``hclk`` side saw a new core reset crossed, was
+       acknowledged by the core side, found its register in reset and was lost with OKAY.
+     - serious
+     - The core side samples the core reset when it performs the access and returns an error bit
+       with the acknowledge, which gives ERROR.
+     - ``test=crossing_reset``
+   * - 13
+     - The fix of case 1 as planned put up to four records in a slot, with a record compactor
+       for each pixel of a beat. One merge-tree compactor, synthesized alone on the kit's LVT
+       cells, took about 3,300 cells, so four (with the slot merge) came to over 13,000 against
+       pass two's planned 6,000, and the pipe to about 27,000 cells.
+     - serious
+     - Pass two makes two records a cycle, and reads beat 0 of the next tile ahead, while pass
+       one is still on its last beat. The walk then gives 22 cycles, or 23 when one record pair
+       of a one-sector tile needs two slots.
+     - ``test=latency``; pipe cell count in runs/
+   * - 14
+     - The specification put the crossing's held address and data through their own two-flop
+       synchronizers. With the request resolving new and address bit 3 resolving old on the
+       same edge, the core wrote ``CTRL`` in place of ``FRAMING_ERRORS``. Read data had the same
+       fault in the other direction.
+     - serious
+     - Held data is never synchronized. It is stable from before its request or acknowledge
+       rises until that signal falls, and is sampled only once the synchronized signal is high.
+     - ``test=ahb``, ``test=crossing_reset``; the crossings check of sign-off
+   * - 15
+     - Pass one, idle when a backlogged tile's descriptor left, took the next tile's beats 2 and
+       3 from the write data without its beats 0 and 1. A restart in mid-tile let pass two code
+       the new tile from the cut tile's beat 0, read ahead.
+     - serious
+     - The bypass starts only with the write of a first beat, a restart clears it, and pass two
+       reads beat 0 ahead only after the tile's last beat is written.
+     - ``test=framing``, ``test=backpressure``, ``test=random``
+   * - 16
+     - With channel 0 always choosing first, free first sectors of all-raw traffic bound to
+       channel 0 while channel 1 idled, for 6.94 to 7.00 tiles per 32 cycles against 7.1.
+     - moderate
+     - A first sector goes to the channel with fewer unfinished tiles.
+     - ``test=allraw``
+   * - 17
+     - The walk named a one-sector tile as the worst case. A two-sector tile whose last slot fills
+       sector 0 and ends the tile reaches the pins in cycle 23, because the write of sector 1
+       delays the read of sector 0.
+     - minor
+     - The walk names that tile and 23 cycles.
+     - ``test=latency``
+   * - 18
+     - Two sector credits with a loop of four or five cycles give two sectors every five cycles,
+       not one every second cycle.
+     - minor
+     - The rate is stated as it is. A raw tile still takes 23 cycles of the pipe's 32.
+     - ``test=allraw``
+   * - 19
+     - Sixteen core chains through two pipe chains each need eight pipes.
+     - minor
+     - The chain plan shares 24 or 28 pipe chains out for six or seven pipes.
+     - scan stitching and the shift simulation (not built yet)
+   * - 20
+     - ``scan_mode`` cannot hold the pipe's reset inactive, since the pipe has no ``scan_mode``
+       port and its reset register is a scan flop.
+     - minor
+     - The rule is limited to the top's reset synchronizer and the fabric reset. A pattern sets
+       the pipe's reset register.
+     - scan shift simulation (not built yet)
