@@ -9,8 +9,9 @@ It runs on the core clock ``clk`` at 1.05 GHz (952 ps) and accepts one tile ever
 Status counters sit behind an AHB-Lite slave on the fabric clock ``hclk`` (400 MHz, asynchronous).
 
 The pipe (``cce_pipe``) is hardened once and placed ``PIPES`` times in the top level (``cce``).
-``PIPES`` may be 6, 7 or 8, and the block then sustains that many tiles per 32 cycles.
-The value built is given in the README.
+``PIPES`` may be 6, 7 or 8, and the block then sustains at least that many tiles per 32 cycles.
+It is built with ``PIPES`` = 6, the count whose first synthesis came nearest the planned size of
+about 190,000 cells (the counts are recorded with the runs).
 
 .. contents::
    :local:
@@ -435,9 +436,11 @@ Floorplan and budgets
 ---------------------
 
 The die is a 1.4:1 rectangle, set from the pipe's first synthesis and fixed at RTL freeze.
-The pipes stand in two rows of four, all in the same orientation with their ports on their south
-edges: the near row (pipes 0, 2, 4, 6 from west to east) on a strip of top-level logic along the
-south edge, and the far row (pipes 1, 3, 5, 7) above it.
+The pipes stand in two rows, all in the same orientation with their ports on their south edges:
+the near row (even pipes from west to east) on a strip of top-level logic along the south edge,
+and the far row (odd pipes) above it, so that pipes ``2k`` and ``2k+1`` form column ``k``.
+With six pipes there are three columns. The west half is columns 0 and 1 (pipes 0 to 3), and the
+east half is column 2 (pipes 4 and 5).
 Channels between pipes carry no cells and are 10 um wide (12 um at most).
 In the strip, the input register sits over the fragment pins at the centre, the fan-out
 registers over each half, each column's sector buffers and mux under that column, and each
@@ -511,8 +514,11 @@ Both resets are applied together at power-up, with both clocks running.
 Latency and throughput
 ----------------------
 
-A pipe needs at most 32 cycles per tile in each of its stages, so the block sustains one tile
-every 4 cycles when the sector channels keep up.
+A pipe needs at most 32 cycles per tile in each of its stages, so the block sustains ``PIPES``
+tiles every 32 cycles when the sector channels keep up.
+Most tiles take a pipe fewer cycles (a raw tile about 25, a coded one about 19), so with six pipes
+the input can still run near its own limit of one tile every 4 cycles.
+The throughput run measures the rate.
 The two channels carry 64 sectors in 32 cycles, so traffic that averages 8 sectors a tile or
 fewer runs at the full rate, however the raw tiles fall among the pipes.
 A stream of only raw tiles (9 sectors) runs at 64 / 9 = 7.1 tiles per 32 cycles, and the input

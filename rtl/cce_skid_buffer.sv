@@ -1,0 +1,72 @@
+// Two-entry output buffer. The head register drives the port directly and the second entry
+// catches the word taken in a cycle in which the head is not accepted. The writer must look
+// only at full, which is a flop, so no ready input reaches the writer's choice.
+// The head loads in_data ORed with the second entry, which saves a mux on the widest path,
+// so in_data must be zero whenever take is low and the buffer is full.
+module cce_skid_buffer #(
+  parameter int WIDTH = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             take,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             full,
+  output logic [WIDTH-1:0] skid,
+
+  output logic             valid,
+  input  logic             ready,
+  output logic [WIDTH-1:0] data
+);
+  logic accept;
+  logic head_load;
+  logic skid_load;
+  logic head_clk;
+  logic skid_clk;
+
+  assign accept = valid && ready;
+  assign head_load = (take && (!valid || accept)) || (full && accept);
+  assign skid_load = take && valid && !accept;
+
+  // Data banks
+  cce_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  cce_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    data <= in_data | ({WIDTH{full}} & skid);
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= in_data;
+  end
+
+  // Fill state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      valid <= full || take || (valid && !accept);
+      full <= full ? !accept : skid_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && full));
+      assert (take || !full || in_data == '0);
+    end
+  end
+endmodule
