@@ -1,0 +1,113 @@
+# Poplin-CCE implementation flow: cell list, synthesis, floorplan, power grid, scan, placement, views
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+PYTHON ?= python3
+export FLOW_HOME
+export BUILD_ROOT := $(BUILD)
+export TMPDIR := /tmp
+
+LIB := $(BUILD)/lib
+PIPE := $(BUILD)/cce_pipe
+TOP := $(BUILD)/cce
+STAGES := floorplan power scan place
+LIBERTY_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_[SFT][SFT]_nldm_2*.lib*)
+
+run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
+
+.PHONY: all lib pins synth synth-pipe synth-top pipe top floorplan-% power-% scan-% place-% \
+        abstract picture picture-pipe picture-top check-floorplan-% ci-flow test clean-pipe clean-top
+
+all: pipe
+
+# Approved cells and run-time Liberty copies
+lib: $(LIB)/approved_cells.txt
+$(LIB)/approved_cells.txt: scripts/cell_list.py
+	mkdir -p $(LIB)/liberty
+	$(PYTHON) scripts/cell_list.py --platform $(PLATFORM_DIR) --out $(LIB)
+	for source in $(LIBERTY_SOURCES); do \
+	  name=$$(basename $$source .gz); \
+	  case $$source in *.gz) gzip -dc $$source > $(LIB)/liberty/$$name ;; *) cp $$source $(LIB)/liberty/$$name ;; esac; \
+	done
+
+pins: scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --out pins
+
+# Synthesis
+synth: synth-pipe synth-top
+synth-pipe: $(PIPE)/synth_cells.rpt
+synth-top: $(TOP)/synth_cells.rpt
+
+$(BUILD)/%/synth.v: flow/synth.tcl flow/synth/cce_clock_gate_map.v $(RTL_FILES) $(LIB)/approved_cells.txt
+	mkdir -p $(BUILD)/$*
+	LEVEL=$* OUT_DIR=$(BUILD)/$* LIB_DIR=$(LIB) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=952 \
+	  $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(BUILD)/$*/synth.log > /dev/null
+
+$(BUILD)/%/synth_cells.rpt: $(BUILD)/%/synth.v
+	$(PYTHON) scripts/count_cells.py $< --approved $(LIB)/approved_cells.txt \
+	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	head -9 $@
+
+# OpenROAD stages, each from the previous stage's database
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+power-%: $(BUILD)/%/power.odb ;
+scan-%: $(BUILD)/%/scan.odb ;
+place-%: $(BUILD)/%/place.odb ;
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth_cells.rpt flow/stages/floorplan.tcl flow/lib.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.sdc
+	$(call run_openroad,$*,flow/stages/floorplan.tcl,floorplan)
+$(BUILD)/%/power.odb: $(BUILD)/%/floorplan.odb flow/stages/power.tcl
+	$(call run_openroad,$*,flow/stages/power.tcl,power)
+$(BUILD)/%/scan.odb: $(BUILD)/%/power.odb flow/stages/scan.tcl
+	$(call run_openroad,$*,flow/stages/scan.tcl,scan)
+$(BUILD)/%/place.odb: $(BUILD)/%/scan.odb flow/stages/place.tcl flow/stitch_scan.tcl
+	$(call run_openroad,$*,flow/stages/place.tcl,place)
+	$(PYTHON) scripts/count_cells.py $(BUILD)/$*/place.v --approved $(LIB)/approved_cells.txt \
+	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $(BUILD)/$*/place_cells.rpt || { cat $(BUILD)/$*/place_cells.rpt; exit 1; }
+	head -9 $(BUILD)/$*/place_cells.rpt
+
+# The top places against the placed pipe's abstract and timing views
+$(TOP)/floorplan.odb: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib
+abstract: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
+$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib: $(PIPE)/place.odb flow/stages/abstract.tcl
+	CORNER=SS $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_SS)
+$(PIPE)/cce_pipe_%.lib: $(PIPE)/place.odb flow/stages/abstract.tcl
+	CORNER=$* $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_$*)
+
+pipe: $(PIPE)/place.odb picture-pipe
+top: $(TOP)/place.odb picture-top
+
+# Layout pictures of the placed levels
+picture: picture-pipe picture-top
+picture-pipe: $(PIPE)/place.png
+picture-top: $(TOP)/place.png
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/stages/picture.tcl scripts/layout_picture.py
+	$(call run_openroad,$*,flow/stages/picture.tcl,picture)
+
+check-floorplan-%: $(BUILD)/%/place.odb
+	LEVEL=$* $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
+
+# CI: the pipe through global placement, with its logs, floorplan and scan targets checked
+ci-flow: $(PIPE)/place.odb
+	$(PYTHON) scripts/check_logs.py $(foreach stage,$(STAGES),$(PIPE)/$(stage).log)
+	LEVEL=cce_pipe $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(PIPE)/check_floorplan.log
+
+test: $(LIB)/approved_cells.txt $(PIPE)/place.odb
+	bash tests/test_count_cells.sh
+	bash tests/test_check_floorplan.sh
+
+clean-pipe:
+	rm -rf $(PIPE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,43 @@
+# Encoder pipe constraints, in ps and fF. Mode from SIGNOFF_MODE or sdc_mode: func (default) or shift.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
+if {$mode ni {func shift}} { error "cce_pipe.sdc: unknown mode $mode" }
+
+# Core clock
+set clk_period [expr {$mode eq "func" ? 952 : 10000}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift holds the scan enable; functional mode leaves it free so that shift paths are repaired too
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Loads and drivers
+set data_inputs [get_ports {rst_n scan_en scan_in[*] in_valid in_first in_id[*] in_data[*] sec_credit tag_ack}]
+set data_outputs [get_ports {scan_out[*] in_credit sec_valid sec_id[*] sec_index[*] sec_last sec_data[*] tag_valid tag_data[*] idle}]
+set_load 5 $data_outputs
+# The timing model for the top is written without a driving cell, which write_timing_model would count into every arc
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+
+# Derates: 5% on cells and nets, 10% on the arrays, which have a typical view only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x28]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x28]
+
+# Port budgets against the mean clock arrival
+# Every port is a flop on both sides. The far-row route outside takes most of the period, so the pipe keeps 600 ps a side.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 600 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

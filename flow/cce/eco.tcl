@@ -1,0 +1,1 @@
+# No ECO is applied to this level.

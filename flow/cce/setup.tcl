@@ -1,0 +1,90 @@
+# Block top level: outline, pipe positions, layers and grid
+
+# Outline 526 x 376 um (1.40:1), 9,742 sites by 1,392 rows
+set site asap7sc7p5t
+set die_area {0 0 526.068 375.84}
+set core_area {0.432 0.54 525.636 375.3}
+set place_density 0.55
+
+# Pipes in two rows of four over a strip of top-level logic along the south edge. The strip takes
+# the height that the 1.40:1 outline leaves over the two pipe rows, 11 um more than its wiring needs.
+set strip_top 66.42
+set channel 10.044
+set row_channel 10.26
+set first_pipe_x 9.936
+set max_channel 12.0
+
+# Repair limit of the whole core, pipes included, which only the strip's rows can take
+set repair_max_utilization 95
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Pins: the wide buses on the south edge on M5, AHB-Lite on the west and scan on the east on M4
+set pin_layer M5
+set side_pin_layer M4
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_pitch 0.384
+set side_pin_pitch 0.48
+
+# Keep-out under and beside the pipes, also the row cut
+set macro_halo 1.08
+
+# Scan: 16 core chains through the pipes and the strip, one on hclk
+set scan_chains 16
+
+# Power grid: rails, M5 and M6 straps in the strip, thin M7 straps that take the pipes' M6 supply pins,
+# and an M8 and M9 mesh over the whole block.
+set strap_pitch 10.8
+set m5_strap {width 0.12 spacing 0.072 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 offset 5.0}
+set mesh_pitch 21.6
+
+proc define_power_grid {} {
+  global strap_pitch m5_strap m6_strap m7_strap mesh_pitch
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+    -pitch $strap_pitch -offset [dict get $m5_strap offset]
+  add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
+    -pitch $strap_pitch -offset [dict get $m6_strap offset]
+  add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+    -pitch $mesh_pitch -offset [dict get $m7_strap offset]
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # V6 cuts at the deck's 45 nm spacing
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9}
+
+  # Pipes: their M6 supply pins meet the M7 straps
+  define_pdn_grid -name pipes -voltage_domains CORE -macro -cells cce_pipe -halo {0 0 0 0}
+  add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+proc strap_keep_outs {width} {
+  global strap_pitch m5_strap
+  set start [expr {[dict get $m5_strap offset] - 0.06}]
+  set end [expr {[dict get $m5_strap offset] + 2 * [dict get $m5_strap width] + [dict get $m5_strap spacing] + 0.06}]
+  set intervals {}
+  for {set x 0} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    lappend intervals [list [expr {$x + $start}] [expr {$x + $end}]]
+  }
+  return $intervals
+}
+
+proc stitch_chains {} {
+  stitch_top_chains $::scan_chains
+}

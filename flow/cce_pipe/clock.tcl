@@ -1,0 +1,10 @@
+# Encoder pipe clock tree settings, read by the clock tree stage
+
+# LVT tree on M5, where the platform's default estimate of 51 ohm/um is far off
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_layers M4-M6
+
+# The array clock pins hang on an early branch of the register tree, about 65 ps ahead of the
+# registers, so that their 50 ps hold needs few buffers on the 864 array inputs.
+set array_clock_lead_ps 65

@@ -1,0 +1,76 @@
+# Encoder pipe: outline, layers and grid
+
+# Outline 119 x 145 um (2,204 sites by 538 rows), from synthesis at 53% utilization.
+# The core keeps 8 sites and 2 rows clear of the edge, so the edge rails get their vias.
+set site asap7sc7p5t
+set die_area {0 0 119.016 145.26}
+set core_area {0.432 0.54 118.584 144.72}
+set target_utilization 0.53
+set place_density 0.60
+
+# Repair stops short of 70% of the core, arrays included
+set repair_max_utilization 70
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Pins on the south edge, every other M5 track
+set pin_layer M5
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_pitch 0.096
+
+# Macro keep-out, also the row cut around each array
+set macro_halo 2.0
+
+# Scan
+set scan_chains 4
+
+# Power grid: M1 and M2 rails, M5 and M6 straps; the M6 straps are the pipe's supply pins
+set strap_pitch 5.4
+set m5_strap {width 0.12 spacing 0.072 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 offset 0.513}
+
+proc define_power_grid {} {
+  global strap_pitch m5_strap m6_strap macro_halo
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+    -pitch $strap_pitch -offset [dict get $m5_strap offset]
+  add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
+    -pitch $strap_pitch -offset [dict get $m6_strap offset]
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Arrays: their M4 supply bars meet the M5 straps
+  define_pdn_grid -name arrays -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid arrays -layers {M4 M5}
+}
+
+# M5 positions that the straps take, which the south pins avoid
+proc strap_keep_outs {width} {
+  global strap_pitch m5_strap
+  set start [expr {[dict get $m5_strap offset] - 0.06}]
+  set end [expr {[dict get $m5_strap offset] + 2 * [dict get $m5_strap width] + [dict get $m5_strap spacing] + 0.06}]
+  set intervals {}
+  for {set x 0} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    lappend intervals [list [expr {$x + $start}] [expr {$x + $end}]]
+  }
+  return $intervals
+}
+
+# No side pins on the pipe
+set side_pin_layer M4
+
+proc stitch_chains {} {
+  stitch_scan_chains $::scan_chains
+}

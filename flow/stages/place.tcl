@@ -1,0 +1,25 @@
+# Global placement, scan stitching by location, timing-driven repair and legalization
+source flow/lib.tcl
+source flow/$level/setup.tcl
+load_stage scan
+
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock M4-${max_routing_layer}
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
+
+source flow/stitch_scan.tcl
+stitch_chains
+
+estimate_parasitics -placement
+report_stage global_place
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints place
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/place.$net.rpt
+}
+report_stage place
+write_verilog $level_dir/place.v
+save_stage place

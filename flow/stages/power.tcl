@@ -1,0 +1,12 @@
+# Power grid
+source flow/lib.tcl
+source flow/$level/setup.tcl
+load_stage floorplan
+
+define_power_grid
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $report_dir/power.$net.rpt
+}
+save_stage power
