@@ -160,3 +160,12 @@ Every fix below is in the specification, and no requirement was eased.
      - The rule is limited to the top's reset synchronizer and the fabric reset. A pattern sets
        the pipe's reset register.
      - scan shift simulation (not built yet)
+   * - 21
+     - The first placement of the top found the channel choice, which read every pipe buffer, and
+       the 256-bit data path across the 250 um of the strip in one cycle, 834 ps over the period.
+     - serious
+     - A two-entry column stage under each column, so each channel chooses among three column
+       heads from flops alone and the data crosses the strip without decision logic. The walk
+       gains one cycle (23), and a first sector may take the other channel when its own is busy,
+       so a waiting tile does not block its column.
+     - top placement in runs/, ``test=latency``, ``test=allraw``, ``test=channels``

@@ -41,8 +41,8 @@ A tile's tag is offered only after its last sector has been accepted, and every 
 offered once.
 Tags of one pipe's tiles leave in the order in which those tiles were accepted at the input.
 
-Latency, for a tile that finds the block idle and the channels ready, is 22 or 23 cycles from the
-cycle its last beat is accepted to the cycle its first sector is offered, 24 at most.
+Latency, for a tile that finds the block idle and the channels ready, is 23 cycles from the cycle
+its last beat is accepted to the cycle its first sector is offered, 24 at most.
 
 Meeting points
 --------------
@@ -51,6 +51,7 @@ Meeting points
 case                                                                   outcome
 =====================================================================  ======================================================================
 Both channels have space and a pipe offers a tile's first sector       The channel with fewer unfinished tiles takes it, channel 0 on a tie.
+                                                                       If that channel is busy, the other may take it.
 Two pipes offer a first sector to one channel in the same cycle        Round robin. The order is free.
 Two pipes' tags are eligible in the same cycle                         Round robin. The order between pipes is free.
 A pipe's new tile while its previous tile's last sector is waiting     The new tile takes the same channel as the previous one.

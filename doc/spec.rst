@@ -318,28 +318,29 @@ Sector and tag merge (``cce_merge``, ``cce_tag_merge``)
 
 Each pipe's sectors enter a two-entry buffer under its column at the top, and each entry that
 leaves returns a sector credit.
+Each column (pipes ``2k`` and ``2k+1``) has a column stage, a two-entry buffer filled from the
+column's two pipe buffers, one sector a cycle, by round robin with sectors of a tile in progress
+first.
 Each channel has a two-entry output buffer at its pins.
-In each cycle, each channel with space takes at most one sector from the heads of the pipe
-buffers:
+In each cycle, each channel with space takes at most one sector from the heads of the column
+stages:
 
 * A sector with index above 0 goes to the channel that its tile's first sector took. Such
   sectors go first.
 * A first sector goes to the channel with fewer unfinished tiles (tiles whose first sector has
-  left a pipe buffer and whose last has not), channel 0 on a tie, in a cycle in which that
-  channel has space and takes no other sector.
-* Except that while the pipe's previous tile still has its last sector in an output buffer (not
-  yet accepted at the pins), the new tile must take the same channel as that one.
-* The pipes of one column (pipes ``2k`` and ``2k+1``) share one path to the channels, so at most
-  one of them sends in a cycle. The two columns of each half (pipes 0 to 3 are the west half,
-  4 to 7 the east) share one path to the far channel (channel 1 for the west half, channel 0 for
-  the east half), so at most one of them sends there in a cycle.
+  left a column stage and whose last has not), channel 0 on a tie, in a cycle in which that
+  channel has space and takes no other sector. In a cycle in which that channel is full or takes
+  a sector with index above 0, the first sector may go to the other channel instead, if that one
+  has space and takes no other sector.
+* Except that while the pipe's previous tile still has its last sector in an output buffer
+  (including the cycle in which it is accepted at the pins), the new tile must take the same
+  channel as that one.
+* A column stage sends at most one sector a cycle, and so does each half to its far channel.
 
-Among the pipes that may send to a channel in a cycle, the choice is by round robin, and the
-order between pipes is free within the rules above.
+Among the column heads that may send to a channel in a cycle, the choice is by round robin, and
+the order between pipes is free within the rules above.
 A tile's sectors therefore leave in index order on one channel, and sectors of different tiles may
 interleave on a channel.
-A last sector that is accepted at the pins in a cycle no longer counts as waiting in that cycle's
-choice.
 
 Each pipe's tags enter a two-entry buffer at the top, and each entry that leaves returns
 ``tag_ack``.
@@ -546,12 +547,14 @@ last sector closed in the packer                           17
 sector buffer write, read                                  17, 18
 pipe output register                                       20
 merge buffer                                               21
-output buffer, ``sec*_valid`` at the pins                  22
+column stage                                               22
+output buffer, ``sec*_valid`` at the pins                  23
 =========================================================  =========
 
-A one-sector tile whose records fill every slot gives 22 cycles.
-A two-sector tile whose last slot both fills sector 0 and ends the tile gives 23, the worst case,
-because sector 1 is written into the buffer in the cycle in which sector 0 would be read.
+A one-sector tile whose records fill every slot gives 23 cycles.
+A two-sector tile whose last slot both fills sector 0 and ends the tile could give 24, the limit,
+if the write of sector 1 delayed the read of sector 0. The pipe avoids that by closing the
+remainder sector two cycles after the full one, so this tile also gives 23.
 For example, with one fragment everywhere and widths 3, 3, 3 and 2 on slot 0, every record is
 11 bits, ``L`` is 263, and the slot of pixels 14 and 15 in cycle 16 closes both sectors.
 A record pair cannot need two slots in a one-sector tile, since a record above 64 bits needs
