@@ -13,6 +13,8 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 PYTHON ?= python3
+SIGNOFF ?= signoff
+SYNTH_MAPPING ?= area
 export FLOW_HOME
 export BUILD_ROOT := $(BUILD)
 export TMPDIR := /tmp
@@ -25,8 +27,8 @@ LIBERTY_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_[SFT][S
 
 run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
 
-.PHONY: all lib pins synth synth-pipe synth-top pipe top floorplan-% power-% scan-% place-% \
-        abstract picture picture-pipe picture-top check-floorplan-% ci-flow test clean-pipe clean-top
+.PHONY: all lib pins synth synth-pipe synth-top outline pipe top floorplan-% power-% scan-% place-% shift-% \
+        abstract picture picture-pipe picture-top check-floorplan-% ci-flow early test clean-pipe clean-top
 
 all: pipe
 
@@ -51,7 +53,7 @@ synth-top: $(TOP)/synth_cells.rpt
 $(BUILD)/%/synth.v: flow/synth.tcl flow/synth/cce_clock_gate_map.v $(RTL_FILES) $(LIB)/approved_cells.txt
 	mkdir -p $(BUILD)/$*
 	LEVEL=$* OUT_DIR=$(BUILD)/$* LIB_DIR=$(LIB) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=952 \
-	  $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(BUILD)/$*/synth.log > /dev/null
+	  SYNTH_MAPPING=$(SYNTH_MAPPING) $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(BUILD)/$*/synth.log > /dev/null
 
 $(BUILD)/%/synth_cells.rpt: $(BUILD)/%/synth.v
 	$(PYTHON) scripts/count_cells.py $< --approved $(LIB)/approved_cells.txt \
@@ -59,13 +61,19 @@ $(BUILD)/%/synth_cells.rpt: $(BUILD)/%/synth.v
 	mv $@.tmp $@
 	head -9 $@
 
+# Outlines of both levels, from the pipe's synthesized area
+outline: $(PIPE)/outline.tcl
+$(PIPE)/outline.tcl: $(PIPE)/synth_cells.rpt scripts/outline.py pins/cce.south.pins pins/cce_pipe.south.pins
+	$(PYTHON) scripts/outline.py --stat $(PIPE)/synth_stat.rpt --platform $(PLATFORM_DIR) --out $@
+
 # OpenROAD stages, each from the previous stage's database
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 power-%: $(BUILD)/%/power.odb ;
 scan-%: $(BUILD)/%/scan.odb ;
 place-%: $(BUILD)/%/place.odb ;
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth_cells.rpt flow/stages/floorplan.tcl flow/lib.tcl flow/%/setup.tcl flow/%/floorplan.tcl constraints/%.sdc
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth_cells.rpt $(PIPE)/outline.tcl flow/stages/floorplan.tcl flow/lib.tcl flow/%/setup.tcl \
+                          flow/%/floorplan.tcl constraints/%.sdc
 	$(call run_openroad,$*,flow/stages/floorplan.tcl,floorplan)
 $(BUILD)/%/power.odb: $(BUILD)/%/floorplan.odb flow/stages/power.tcl
 	$(call run_openroad,$*,flow/stages/power.tcl,power)
@@ -77,8 +85,15 @@ $(BUILD)/%/place.odb: $(BUILD)/%/scan.odb flow/stages/place.tcl flow/stitch_scan
 	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $(BUILD)/$*/place_cells.rpt || { cat $(BUILD)/$*/place_cells.rpt; exit 1; }
 	head -9 $(BUILD)/$*/place_cells.rpt
 
+# Scan shift timing of a placed level, with the shift-mode constraints
+shift-%: $(BUILD)/%/reports/shift.timing.rpt ;
+$(BUILD)/%/reports/shift.timing.rpt: $(BUILD)/%/place.odb flow/stages/shift.tcl
+	$(call run_openroad,$*,flow/stages/shift.tcl,shift)
+
 # The top places against the placed pipe's abstract and timing views
 $(TOP)/floorplan.odb: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib
+# and shares its chains out by the lengths that the pipe's stitching wrote
+$(TOP)/place.odb: $(PIPE)/place.odb
 abstract: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
 $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib: $(PIPE)/place.odb flow/stages/abstract.tcl
 	CORNER=SS $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_SS)
@@ -98,10 +113,19 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/stages/picture.tcl scripts/layou
 check-floorplan-%: $(BUILD)/%/place.odb
 	LEVEL=$* $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log
 
-# CI: the pipe through global placement, with its logs, floorplan and scan targets checked
-ci-flow: $(PIPE)/place.odb
-	$(PYTHON) scripts/check_logs.py $(foreach stage,$(STAGES),$(PIPE)/$(stage).log)
+# CI: the pipe through global placement and its shift timing, with its logs, floorplan and scan targets checked
+ci-flow: $(PIPE)/place.odb $(PIPE)/reports/shift.timing.rpt
+	$(PYTHON) scripts/check_logs.py $(foreach stage,$(STAGES) shift,$(PIPE)/$(stage).log)
 	LEVEL=cce_pipe $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(PIPE)/check_floorplan.log
+
+# Early sign-off of the constraints and taps: the placed pipe, and the top from its placed database
+# once there is one, else from its netlist. The top's configuration reads the pipe's views either way.
+TOP_EARLY = $(if $(wildcard $(TOP)/place.odb),$(TOP)/place.odb,$(TOP)/synth.v)
+early: $(PIPE)/place.odb $(TOP)/synth.v abstract
+	status=0; \
+	$(SIGNOFF) run signoff/cce_pipe.toml --early $(PIPE)/place.odb --out $(BUILD)/signoff-early-pipe || status=1; \
+	$(SIGNOFF) run signoff/cce.toml --early $(TOP_EARLY) --out $(BUILD)/signoff-early-top || status=1; \
+	exit $$status
 
 test: $(LIB)/approved_cells.txt $(PIPE)/place.odb
 	bash tests/test_count_cells.sh
@@ -111,3 +135,4 @@ clean-pipe:
 	rm -rf $(PIPE)
 clean-top:
 	rm -rf $(TOP)
+include ci.mk

@@ -12,8 +12,13 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
-# Scan shift
-if {$mode eq "shift"} {
+# Scan controls
+# Both are held low in functional operation, so the scan enable nets and the reset bypass of the
+# synchronizer leave the functional paths. Shift mode holds them high and is timed on its own at 10 ns.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} else {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
 }
@@ -36,6 +41,10 @@ set_load 3 $fragment_outputs
 set_load 10 $sector_outputs
 set_load 5 $ahb_outputs
 set_load 5 [concat $scan_core_outputs $scan_fabric_outputs]
+set_max_fanout 32 [current_design]
+# The pipe's timing view carries no transition limit, so the kit's own 320 ps is set for the whole
+# design. Without it, repair leaves the long wires into the pipe pins unbuffered.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Derates: 5% on cells and nets, 10% on the arrays where their views are loaded (flat runs)
@@ -78,10 +87,8 @@ set_input_delay {*}$fabric -max $scan_budget $scan_fabric_inputs
 set_input_delay {*}$fabric -min 0 $scan_fabric_inputs
 set_output_delay {*}$fabric -max $scan_budget $scan_fabric_outputs
 set_output_delay {*}$fabric -min 0 $scan_fabric_outputs
-if {$mode eq "func"} {
-  set_input_delay {*}$core -max $scan_budget $scan_controls
-  set_input_delay {*}$core -min 0 $scan_controls
-}
+set_input_delay {*}$core -max $scan_budget $scan_controls
+set_input_delay {*}$core -min 0 $scan_controls
 
 # Core reset
 # rst_n is asserted asynchronously and enters a two-flop synchronizer, so it gets a bound of one core period and no hold check.

@@ -10,8 +10,12 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan shift holds the scan enable; functional mode leaves it free so that shift paths are repaired too
-if {$mode eq "shift"} {
+# Scan enable
+# scan_en is held low in functional operation, which takes its net of about 3,600 SE pins out of the
+# functional paths. Shift mode holds it high and is timed on its own at 10 ns.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -19,6 +23,7 @@ if {$mode eq "shift"} {
 set data_inputs [get_ports {rst_n scan_en scan_in[*] in_valid in_first in_id[*] in_data[*] sec_credit tag_ack}]
 set data_outputs [get_ports {scan_out[*] in_credit sec_valid sec_id[*] sec_index[*] sec_last sec_data[*] tag_valid tag_data[*] idle}]
 set_load 5 $data_outputs
+set_max_fanout 32 [current_design]
 # The timing model for the top is written without a driving cell, which write_timing_model would count into every arc
 if {![info exists ::timing_model_view] || !$::timing_model_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs

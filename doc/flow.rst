@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-The block is built in two levels. The encoder pipe (``cce_pipe``) is hardened once and placed eight
+The block is built in two levels. The encoder pipe (``cce_pipe``) is hardened once and placed six
 times in the top level (``cce``), which also holds the distributor, the sector and tag merges and the
 AHB-Lite status registers. Both levels go through the same steps: the approved cell list, Yosys
 synthesis, and one OpenROAD script a stage, each stage reading the previous stage's database and
@@ -18,12 +18,16 @@ cell list            ``scripts/cell_list.py``                    ``build/lib/app
                                                                  dont-use list in text, Tcl and Yosys form
 synthesis            ``flow/synth.tcl``                          ``synth.v``, ``synth_stat.rpt``,
                                                                  ``synth_cells.rpt``
+outlines             ``scripts/outline.py``                      ``build/cce_pipe/outline.tcl``, read
+                                                                 by both levels
 floorplan            ``flow/stages/floorplan.tcl`` with          ``floorplan.odb``
                      ``flow/<level>/floorplan.tcl``
 power grid           ``flow/stages/power.tcl``                   ``power.odb``
 scan flop swap       ``flow/stages/scan.tcl``                    ``scan.odb``
 placement            ``flow/stages/place.tcl``                   ``place.odb``, ``place.v``,
-                                                                 ``reports/place.timing.rpt``
+                                                                 ``reports/place.timing.rpt``,
+                                                                 ``scan_chains.rpt``
+shift timing         ``flow/stages/shift.tcl``                   ``reports/shift.timing.rpt``
 views of the pipe    ``flow/stages/abstract.tcl``                ``cce_pipe.lef``, ``cce_pipe_<corner>.lib``
 layout picture       ``flow/stages/picture.tcl``                 ``place.png``
 ===================  ==========================================  ==========================================
@@ -44,14 +48,19 @@ Target                   Result
 ``pins``                 the pin-order files in ``pins/``, from ``scripts/pin_order.py``
 ``synth-pipe``,          netlist and cell count of one level
 ``synth-top``
+``outline``              the outlines of both levels, from the pipe's synthesis
 ``floorplan-<level>``,   the database of that stage, ``<level>`` being ``cce_pipe`` or ``cce``
 ``power-<level>``,
 ``scan-<level>``,
 ``place-<level>``
+``shift-<level>``        scan shift timing of the placed level, which fails on a setup miss
 ``abstract``             LEF and SS, TT and FF timing views of the placed pipe
 ``picture``              ``place.png`` of both levels
 ``check-floorplan-<l>``  the floorplan and scan checks on a placed level
-``ci-flow``              the pipe through placement, then the log and floorplan checks
+``ci-flow``              the pipe through placement and shift timing, then the log and
+                         floorplan checks
+``early``                early sign-off of the placed pipe and of the top (placed database
+                         once there is one, else its netlist), which fails if either fails
 ``test``                 the tests of the cell count and floorplan checks
 =======================  ===================================================================
 
@@ -82,39 +91,53 @@ Synthesis
 Each level is synthesized flat. In the pipe the arrays are black boxes from their Liberty views, and
 at the top ``cce_pipe`` is read for its ports only. ``cce_clock_gate`` is read as a black box and
 mapped onto ``ICGx1_ASAP7_75t_L`` with the test enable on ``SE``. Flops map to LVT ``DFFHQN`` only.
-ABC maps for delay at 952 ps over the LVT and SLVT logic cells. Its inverters and buffers are then put
-back to LVT, since the inverters behind the ``QN`` outputs alone made the top 40% SLVT. Register
-names are kept from the RTL (``u_pass1.acc[74]_reg``), so equivalence can match them.
+ABC maps for area (``map -a``) over the LVT and SLVT logic cells, and repair then sizes and swaps
+threshold voltage on the paths that need it. In the comparison runs (records "Pipe: area against
+delay mapping" and the top's), the area mapping gave 27,455 cells in the pipe against 32,488 for the
+delay-oriented script (``map -B 0.9`` with buffering and sizing), and both levels placed within
+2 ps of the other script, so the smaller netlist is kept. ``SYNTH_MAPPING=delay`` selects the other script. Inverters and
+buffers that ABC takes from SLVT are put back to LVT, since the inverters behind the ``QN`` outputs
+alone made the top 40% SLVT with the delay script. Register names are kept from the RTL
+(``u_pass1.acc[74]_reg``), so equivalence can match them.
 
 Pipe floorplan
 --------------
 
-The pipe is 119.0 x 145.3 um. The even color array stands at the west edge, mirrored so that its pins
-face east, with the even pointer array under it and the sector buffer above it at the top edge. The
-odd color and pointer arrays stand at the east edge in R0, their pins facing west. The datapath fills
-the 44 um between the two columns, the interface registers sit along the south edge, and the
-north-east corner takes the rest of the logic. Each array has a 2 um keep-out, in which the rows are
-cut. All 856 signal pins sit on the south edge on M5, at 0.096 um, in the order of the top's buses:
-the sector bus byte-interleaved at the west end, then clock, reset and scan, then the tile input with
-``in_data`` from bit 0 to bit 543, and the tag at the east end. Pins skip the M5 power straps.
+The pipe is 136.0 x 121.2 um, wider than tall, so that six of them in two rows of three give a
+1.4:1 die. The even color array stands at the west edge, mirrored so that its pins face east, with
+the even pointer array under it and the sector buffer above it at the top edge. The odd color and
+pointer arrays stand at the east edge in R0, their pins facing west, at the same heights. The
+logic packs into the 64.6 um between the two columns at the placement density of 0.60, with the
+interface registers along the south edge. The north-east corner above the odd color array and the
+corners beside the pointer arrays stay nearly empty, which leaves room for the clock tree and
+later repair. Each array has a 2 um keep-out, in which the rows are cut. All 856 signal pins sit on
+the south edge on M5, at 0.096 um, in the order of the top's buses: the sector bus byte-interleaved
+at the west end, then clock, reset and scan, then the tile input with ``in_data`` from bit 0 to bit
+543, and the tag at the east end. Pins skip the M5 power straps.
 
-The outline is set from the pipe's synthesis:
+``scripts/outline.py`` sets both outlines from the pipe's synthesis and writes them to
+``build/cce_pipe/outline.tcl``. The pipe's core is its used area at 53% utilization:
 
 ====================================  ============  ==========
 Item                                  Cells         um2
 ====================================  ============  ==========
-logic and flops (synthesis)           32,483        3,742
-scan flops (3,642 x 0.073 um2)                      265
-repair and taps (about 5%)                          200
+logic and flops (synthesis)           27,496        3,310
+scan flops (3,642 x 0.073 um2)                      266
+repair and taps (5%)                                179
 arrays (3 x 1,556 + 2 x 88)           5             4,844
-total                                               9,051
-core at 53%                                         17,080
+total                                               8,598
+core at 53%                                         16,223
 ====================================  ============  ==========
 
-A core of 118.2 x 144.2 um (17,040 um2) keeps the width that the pins and the two array columns need
-and takes the height from the area. The arrays' column is 106 um high, which leaves about 37 um for
-the south band. An RTL change of 1,000 cells moves utilization by about 0.6 points, so the outline is
-checked again at RTL freeze.
+The core's shape then follows from the top. The die is three pipes, two 10.04 um channels and two
+4.97 um margins wide, and the 55.08 um strip, two pipes, the 10.26 um row channel and a top margin
+high. With the width set to 1.4 times the height and the pipe's core area fixed, this is a
+quadratic in the pipe's height, whose root gives a core of 135.11 x 120.15 um. The script adds the
+core's clearance of 8 sites and 2 rows on each side, rounds up to the site and row grid, and checks
+that the arrays still fit: the west column (pointer, color and sector arrays with two 3.24 um gaps,
+106.1 um) leaves 12.1 um under it, and the two columns leave 64.6 um between them, against 10 and
+40 um needed. An RTL change of 1,000 cells moves the core by about 220 um2, under 1 um on either
+side, so the outlines are derived again at each synthesis until RTL freeze.
 
 The pipe routes on M2 to M6. The grid has M1 and M2 rails, M5 straps and M6 straps at 5.4 um, and
 the M6 straps are the pipe's supply pins. The arrays' M4 supply bars meet the M5 straps.
@@ -122,20 +145,20 @@ the M6 straps are the pipe's supply pins. The arrays' M4 supply bars meet the M5
 Top-level floorplan
 -------------------
 
-The top is 526.1 x 375.8 um, 1.40:1. The pipes stand in two rows of four, all in R0 with their pins
-on their south edges: pipes 0, 2, 4 and 6 from west to east in the near row, on top of a 66.4 um strip
-of top-level logic along the south edge, and pipes 1, 3, 5 and 7 in the far row above. Channels
-between pipes are 10.0 um and the channel between the rows 10.3 um. They hold no rows and are covered
-by placement blockages, so only wires cross them.
+The top is 437.9 x 312.9 um, 1.399:1. The pipes stand in two rows of three, all in R0 with their
+pins on their south edges: pipes 0, 2 and 4 from west to east in the near row, on top of a 55.1 um
+strip of top-level logic along the south edge, and pipes 1, 3 and 5 in the far row above, so that
+pipes ``2k`` and ``2k+1`` form column ``k``. Columns 0 and 1 are the west half and column 2 the
+east half. Channels between pipes are 10.04 um and the channel between the rows 10.26 um. They hold
+no rows and are covered by placement blockages, so only wires cross them.
 
-The die follows from the pipe. Its width is 4 x 119.0 + 3 x 10.0 + 2 x 9.9 = 526.1 um. The strip
-needs about 55 um for its busiest cut, between a half's inner pipe column and the centre, which
-carries the fragment bus, two column sector buses and the tags (about 1,140 wires at 60% of the M4
-and M6 tracks). The 1.40:1 outline gives a height of 375.8 um, so the strip takes the 11 um left over
-the two pipe rows, the row channel and an 8.6 um top margin:
-66.4 + 2 x 145.3 + 10.3 + 8.6 = 375.8 um.
+The width is 3 x 135.97 + 2 x 10.04 + 2 x 4.97 = 437.94 um, and the height 437.94 / 1.4 rounded up
+to the row, 312.93 um, which leaves a top margin of 312.93 - (55.08 + 2 x 121.23 + 10.26) = 5.13 um.
+The strip needs about 55 um for its busiest cut, between a half's inner pipe column and the centre,
+which carries the fragment bus, the column sector buses and the tags (about 1,140 wires at 60% of
+the M4 and M6 tracks).
 
-All wide interfaces are on the south edge on M5 at 0.384 um: sector channel 0 at the west, the
+All wide interfaces are on the south edge on M5 at 0.336 um: sector channel 0 at the west, the
 fragment input in the middle with ``clk``, ``rst_n`` and the tag between its two halves, and sector
 channel 1 at the east, 1,117 pins in all. The fragment bus runs from bit 0 to bit 543 along the edge
 (the blender's pixel-major order), and each sector bus is byte-interleaved (bit 0 of bytes 0 to 31,
@@ -150,11 +173,20 @@ Scan
 
 Every flop is swapped for the ``SDFH`` of the same drive after the power grid, with ``SE`` on
 ``scan_en``. ``SDFH`` has only ``QN``, so the chains invert. After global placement the chains are
-stitched by location: the pipe's four chains take the flops in four bands from west to east, each
-band walked in 5 um rows from the south edge. At the top, chain ``k`` runs from ``scan_in[k]``
-through chains ``2(k mod 2)`` and ``2(k mod 2) + 1`` of pipe ``k/2``, then through a band of the
-strip's ``clk`` flops, and ends on one of the 16 core flops nearest to the east edge, where
-``scan_out[k]`` leaves. The ``hclk`` flops form chain 16 on their own.
+stitched by location. The pipe's four chains take the flops in four bands from west to east, each
+band walked in 5 um rows from the south edge, and their lengths go to ``scan_chains.rpt``.
+
+At the top, the 24 pipe chains are shared out over the 16 core chains in pipe order. Pipe ``p``
+gives ``floor((p+1) x 8 / 6) - floor(p x 8 / 6)`` pairs of adjacent chains, and its other chains go
+singly, so pipes 2 and 5 give two pairs and the others one pair and two single chains. Each core
+chain starts on a core flop next to the east edge, where the scan ports are, passes its pipe chains,
+then a band of the strip's ``clk`` flops from west to east, and ends on another flop next to the east
+edge. The bands are sized so that every chain comes out about as long: a chain with one pipe chain
+takes about 977 strip flops and a chain with two about 66, for 1,887 or 1,888 flops each. The
+``hclk`` flops form chain 16 on their own. The stitch fails if a chain would end on a
+synchronizer's first stage. It takes as such every flop whose ``D`` comes, through buffers only,
+from ``rst_n`` or from a flop of the other clock, which also covers the capture registers of held
+data (``access_address``, ``ahb_hrdata``), and picks no chain end among them.
 
 Constraints
 -----------
@@ -175,37 +207,51 @@ scan data, functional      ``clk``, ``hclk``    0 to 476              0 to 476
 scan data, shift           ``clk``, ``hclk``    0 to 3,000            0 to 3,000
 =========================  ===================  ====================  ===================
 
-In shift mode both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` held at 1. The crossings
-between ``clk`` and ``hclk`` are bounded by the shorter period with ``set_max_delay
--ignore_clock_latency`` and have no hold check, and ``rst_n``, which enters a synchronizer, is bounded
-by one core period.
+In functional mode ``scan_en`` (and ``scan_mode`` at the top) is held at 0 by case analysis, so the
+scan enable nets of several thousand ``SE`` pins leave the functional paths. In shift mode both
+clocks run at 10 ns with both held at 1. Both SDCs limit fanout to 32, so that repair builds buffer
+trees on high-fanout nets, and the top's also sets the kit's 320 ps transition limit on every pin,
+since the pipe's timing view has none and the wires into the pipe pins were otherwise left
+unbuffered. The crossings between ``clk`` and ``hclk`` are bounded by the shorter period with
+``set_max_delay -ignore_clock_latency`` and have no hold check, and ``rst_n``, which enters a
+synchronizer, is bounded by one core period.
+
+Placement repairs with the functional constraints. Because ``repair_design`` leaves a constant net
+alone, the scan controls are freed from their case analysis for the electrical repair only, which
+gives their nets buffer trees, and held at 0 again for timing repair. The shift stage then reads the
+placed database with the shift-mode constraints. OpenSTA passes no clock edge through an ICG whose
+``SE`` is held at 1, so that stage holds the scan flops' ``SE`` pins at 1 in place of the port and
+leaves the clock gates free, and every register is timed.
 
 Results
 -------
 
 These figures are from placement with ideal clocks, at the slow corner (SS, 0.63 V, 100 C) with the
 derates, and rest on the arrays' typical-only views. They are estimates until the clock tree and
-routing are built. The top's figures are from a run with eight pipes of the earlier 119.0 x 149.0 um
-outline and a 55.1 um strip. The RTL now sets ``PIPES`` to 6, for which the top floorplan has no
-arrangement yet, so its floorplan stage stops.
+routing are built. The runs and their diagnoses are recorded in ``runs/``.
 
 =============================  =================  =================
 Figure                         ``cce_pipe``       ``cce``
 =============================  =================  =================
-cells after synthesis          32,483             26,653
-flops                          3,642              7,985
-SLVT share after synthesis     6.6%               6.7%
-cells after placement          32,904             30,970
-SLVT share after placement     7.1%               6.1%
-utilization after placement    52.9%
-worst setup slack              -136.9 ps          -1,104.8 ps
-total negative slack           -221,797 ps        -4,907,714 ps
-worst register-to-register     -76.1 ps           -834.4 ps
+cells after synthesis          27,496             23,206
+flops                          3,642              8,409
+SLVT share after synthesis     0.0%               0.0%
+cells after placement          28,455             30,748
+SLVT share after placement     2.2%               0.4%
+utilization after placement    52.8%
+worst setup slack              -5.1 ps            -3.5 ps
+total negative slack           -89.5 ps           -9.5 ps
+worst shift setup slack        +8,630.5 ps        +6,157.7 ps
 =============================  =================  =================
 
-The worst paths of both levels start at ``scan_en``, which is timed in the functional mode: repair
-buffers its 3,642 loads in the pipe as a chain of about ten large buffers (345 ps) where a balanced
-tree would take about 120 ps. In the pipe the worst register path is a control register
-(``u_pass1.read_pending``) whose loads were buffered the same way, and an array read path to the pass
-one accumulators has -6.5 ps. At the top the worst register path runs from a merge buffer's valid flag
-through the channel choice to the sector output registers, across about 250 um of the strip.
+In the pipe the worst paths are the fan-out of ``u_pass1.read_pending`` to about 600 mux selects
+(-5.1 ps), which only copies of that register in the RTL would shorten, and the array reads into
+the pass-one accumulators (-4.1 ps), which the early array clock is planned to cover once the tree
+is built. At the top the worst paths end in the status counters (``sector0_event`` into
+``u_regs.count[4]``, -3.5 ps) and at the merge's channel preference (-3.1 ps). No path across the
+strip is among the failing ones.
+
+Placement leaves some pins over the 320 ps transition limit: up to 10% over on the wires that
+repair buffered in both levels, and up to 660 ps on the pipes' ``scan_en`` pins at the top. One pipe
+net ends at a fanout of 33. The top buffers its output ports before repair, because
+``repair_design`` does not see the transition at a port. Hold is not repaired at this stage.

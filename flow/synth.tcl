@@ -63,7 +63,13 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# Delay-oriented mapping over LVT and SLVT
+# Mapping over LVT and SLVT, for area (default) or for delay
+set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "area"}]
+set abc_scripts {
+  area  "+strash;dch;map -a;topo"
+  delay "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+}
+if {![dict exists $abc_scripts $mapping]} { error "synthesis: unknown mapping $mapping" }
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.9"
@@ -73,7 +79,7 @@ foreach lib $logic_libs {
   lappend liberty_args -liberty $lib
 }
 abc {*}$liberty_args {*}$dont_use_args -constr $out_dir/abc.constr -D $period_ps \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+  -script [dict get $abc_scripts $mapping]
 
 # SLVT inverters and buffers go back to LVT. The inverters behind every QN flop output otherwise come out
 # SLVT and take the SLVT share past its 32% of cells; repair swaps back the few that the timing needs.

@@ -208,6 +208,36 @@ foreach net [$block getNets] {
   }
 }
 
+# Pipes at the top: even ones in the near row on the strip, odd ones above, pipes 2k and 2k+1 in
+# column k from west to east, and a 1.4:1 die
+if {$level eq "cce"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  set text [format "die %.3f x %.3f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+  if {abs($aspect - $aspect_ratio) > 0.005} { fail "$text, wanted $aspect_ratio:1" } else { pass $text }
+  set by_index {}
+  foreach pipe [find_instances cce_pipe] {
+    if {![regexp {pipe\\?\[(\d+)\\?\]} [$pipe getName] -> index]} { fail "pipe [$pipe getName] has no index"; continue }
+    dict set by_index $index $pipe
+  }
+  if {[dict size $by_index] != $pipe_count} { fail "[dict size $by_index] pipes placed, wanted $pipe_count" }
+  set near_y [ord::microns_to_dbu $strip_top]
+  dict for {index pipe} $by_index {
+    set box [$pipe getBBox]
+    set column [expr {$index / 2}]
+    set partner [expr {$index ^ 1}]
+    if {$index % 2 == 0} {
+      if {[$box yMin] != $near_y} { fail "[$pipe getName] is not in the near row on the strip" }
+      if {[dict exists $by_index [expr {$index + 2}]] && [[[dict get $by_index [expr {$index + 2}]] getBBox] xMin] <= [$box xMin]} {
+        fail "pipe [expr {$index + 2}] is not east of pipe $index"
+      }
+    } elseif {[dict exists $by_index $partner]} {
+      set below [[dict get $by_index $partner] getBBox]
+      if {[$box xMin] != [$below xMin] || [$box yMin] <= [$below yMax]} { fail "[$pipe getName] is not above pipe $partner in column $column" }
+    }
+  }
+  pass "[dict size $by_index] pipes in two rows"
+}
+
 # Channels between the pipes at the top: plain, and at most 12 um wide
 if {$level eq "cce"} {
   set pipes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [find_instances cce_pipe]]

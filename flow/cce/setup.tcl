@@ -1,18 +1,25 @@
 # Block top level: outline, pipe positions, layers and grid
 
-# Outline 526 x 376 um (1.40:1), 9,742 sites by 1,392 rows
+# Outline and pipe positions from the pipe's synthesis (scripts/outline.py): six pipes in two rows of
+# three over a strip of top-level logic along the south edge, die 1.4:1
 set site asap7sc7p5t
-set die_area {0 0 526.068 375.84}
-set core_area {0.432 0.54 525.636 375.3}
+set outline $build_root/cce_pipe/outline.tcl
+if {![file exists $outline]} { stage_error "$outline is missing (make outline)" }
+source $outline
+set die_area $top_die_area
+set core_area $top_core_area
 set place_density 0.55
-
-# Pipes in two rows of four over a strip of top-level logic along the south edge. The strip takes
-# the height that the 1.40:1 outline leaves over the two pipe rows, 11 um more than its wiring needs.
-set strip_top 66.42
-set channel 10.044
-set row_channel 10.26
-set first_pipe_x 9.936
+set pipe_count 6
+set strip_top $top_strip_top
+set channel $top_channel
+set row_channel $top_row_channel
+set first_pipe_x $top_first_pipe_x
 set max_channel 12.0
+set aspect_ratio 1.4
+
+# repair_design does not see the transition at an output port, which reached 870 ps on the long
+# wires to the south and west pins, so each output gets a buffer next to its pin first.
+set buffer_output_ports 1
 
 # Repair limit of the whole core, pipes included, which only the strip's rows can take
 set repair_max_utilization 95
@@ -26,7 +33,7 @@ set pin_layer M5
 set side_pin_layer M4
 set pin_track_offset 0.012
 set pin_track_pitch 0.048
-set pin_pitch 0.384
+set pin_pitch $top_pin_pitch
 set side_pin_pitch 0.48
 
 # Keep-out under and beside the pipes, also the row cut
@@ -34,6 +41,8 @@ set macro_halo 1.08
 
 # Scan: 16 core chains through the pipes and the strip, one on hclk
 set scan_chains 16
+set scan_controls {scan_en scan_mode}
+set asynchronous_inputs {rst_n}
 
 # Power grid: rails, M5 and M6 straps in the strip, thin M7 straps that take the pipes' M6 supply pins,
 # and an M8 and M9 mesh over the whole block.

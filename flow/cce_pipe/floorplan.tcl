@@ -1,4 +1,4 @@
-# Encoder pipe: arrays at the side edges, datapath up the centre, pins on the south edge
+# Encoder pipe: arrays at the side edges, datapath between them, pins on the south edge
 
 set block [ord::get_db_block]
 set die_width [lindex $die_area 2]
@@ -22,7 +22,6 @@ set color_height 46.8
 set color_width 33.25
 set pointer_height 6.0
 set pointer_width 14.63
-set array_gap 3.24
 
 # West column: sector buffer at the top, even color array below it, even pointer array below that.
 # Mirrored so that their pins, on the macro's left edge, face the datapath.

@@ -1,12 +1,17 @@
 # Encoder pipe: outline, layers and grid
 
-# Outline 119 x 145 um (2,204 sites by 538 rows), from synthesis at 53% utilization.
-# The core keeps 8 sites and 2 rows clear of the edge, so the edge rails get their vias.
+# Outline from the pipe's synthesis at 53% utilization (scripts/outline.py). The core keeps 8 sites
+# and 2 rows clear of the edge, so the edge rails get their vias.
 set site asap7sc7p5t
-set die_area {0 0 119.016 145.26}
-set core_area {0.432 0.54 118.584 144.72}
+if {![file exists $level_dir/outline.tcl]} { stage_error "$level_dir/outline.tcl is missing (make outline)" }
+source $level_dir/outline.tcl
+set die_area $pipe_die_area
+set core_area $pipe_core_area
 set target_utilization 0.53
 set place_density 0.60
+
+# The pipe's outputs are flops next to their pins, with no buffer between
+set buffer_output_ports 0
 
 # Repair stops short of 70% of the core, arrays included
 set repair_max_utilization 70
@@ -24,8 +29,10 @@ set pin_pitch 0.096
 # Macro keep-out, also the row cut around each array
 set macro_halo 2.0
 
-# Scan
+# Scan. rst_n comes from a top-level register, so no input of the pipe is asynchronous.
 set scan_chains 4
+set scan_controls {scan_en}
+set asynchronous_inputs {}
 
 # Power grid: M1 and M2 rails, M5 and M6 straps; the M6 straps are the pipe's supply pins
 set strap_pitch 5.4

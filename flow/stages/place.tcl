@@ -11,7 +11,14 @@ stitch_chains
 
 estimate_parasitics -placement
 report_stage global_place
+# The functional constraints hold the scan controls at 0, and repair_design leaves a constant net
+# alone. They are freed for the electrical repair, so that their nets get buffer trees for shift mode.
+foreach port $scan_controls { unset_case_analysis [get_ports $port] }
+if {$buffer_output_ports} {
+  buffer_ports -outputs
+}
 repair_design
+foreach port $scan_controls { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,48 @@
+Implementation runs
+===================
+
+Each run that decided something has a record here with the tool's lines, the diagnosis, the fix and
+the figures before and after. All timing is at placement with ideal clocks, at the slow corner (SS)
+with the 5% derates, from the stage report ``build/<level>/reports/place.timing.rpt``. Hold is the
+worst hold slack before any hold repair. Global routing and DRC have not been run yet, so their
+columns are empty. Area is the design area that OpenROAD reports after placement, with the arrays
+(pipe) or the pipes (top) included.
+
+======================  =========  ==========  ==========  =========  =========  ========  ===================
+Run                     Stage      WNS (ps)    TNS (ps)    Hold (ps)  Overflow   DRC       Area (um2)
+======================  =========  ==========  ==========  =========  =========  ========  ===================
+pipe, previous flow     place      -136.9      -221,797               not run    not run   9,004 (53%)
+pipe, delay mapping     place      -7.6        -63.6       -8.7       not run    not run   8,925 (52%)
+pipe, area mapping      place      -5.4        -29.4       -4.3       not run    not run   8,561 (53%)
+pipe, shift mode        place      +8,671.0    0                      not run    not run
+top, first run          place      -425.9      -2,830.1    +23.3      not run    not run   103,066 (76%)
+top, delay mapping      place      -2.8        -5.1        +9.4       not run    not run   104,711 (77%)
+top, area mapping       place      -4.3        -16.5       +9.5       not run    not run   104,584 (77%)
+top, outputs buffered   place      -5.7        -82.8       +9.5       not run    not run   104,824 (77%)
+top, shift mode         place      +6,036.8    0                      not run    not run
+pipe, latest RTL        place      -5.1        -89.5       -7.3       not run    not run   8,573 (53%)
+pipe, latest, shift     place      +8,630.5    0                      not run    not run
+top, latest RTL         place      -3.5        -9.5        +9.7       not run    not run   104,843 (77%)
+top, latest, shift      place      +6,157.7    0                      not run    not run
+======================  =========  ==========  ==========  =========  =========  ========  ===================
+
+The last four rows are the current figures: the same flow on the RTL that added assertion-only
+reset flags to eight modules. The flags drive no logic, but ABC mapped the pipe to 41 more cells
+(27,496) and the top to 179 fewer (23,206), and the pipe came out one site wider (136.0 x 121.2 um,
+top 437.9 x 312.9 um). ``make ci-flow`` from an empty build folder gave the area-mapping pipe
+figures again (-5.4 ps, -29.4 ps) before that RTL change.
+
+Records:
+
+==========================================================================  ==========================================
+Record                                                                      Decision
+==========================================================================  ==========================================
+Pipe: area against delay mapping                                            area mapping for synthesis
+Pipe: scan enable, fanout limit and the new outline                         functional case analysis on ``scan_en``,
+                                                                            fanout limit of 32
+Pipe: shift mode at placement                                               scan controls freed for the electrical
+                                                                            repair
+Top: six pipes, column stage in the merge, scan heads and transition limit  chains start and end at the east edge,
+                                                                            transition limit at the top, output ports
+                                                                            buffered, area mapping at the top too
+==========================================================================  ==========================================
