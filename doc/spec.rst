@@ -379,8 +379,14 @@ A write to ``STATUS`` is ignored, with OKAY.
 ``STATUS`` shows the state of two to three ``clk`` cycles earlier. A beat in the distributor or a
 fan-out register, a sector or tag in a merge buffer, and a credit on its way back all count as
 busy. During the first three cycles after a core reset the pipe bits read 0.
-When a counter's event falls in the same core cycle as the write that clears it, the event is
-counted, so the counter reads 1 afterwards.
+An access is performed in one core cycle, which is counted at the ports (the cycle before the
+core side's access register is set).
+A read returns the events seen at the ports before that cycle, and a clearing write keeps the
+events seen at the ports in that cycle and after it.
+So when a counter's event falls in the same core cycle as the write that clears it, the event is
+counted, and the counter reads 1 afterwards.
+The cycle in which an AHB transfer is performed varies by one or two core cycles with the phase
+of the two clocks.
 Other word addresses below 0x1000 read zero and ignore writes.
 
 AHB-Lite port (``cce_ahb``)

@@ -19,6 +19,16 @@ module cce_skid_buffer #(
   input  logic             ready,
   output logic [WIDTH-1:0] data
 );
+  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
+  // The flag drives nothing else, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic accept;
   logic head_load;
   logic skid_load;
@@ -64,7 +74,7 @@ module cce_skid_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(take && full));
       assert (take || !full || in_data == '0);
     end

@@ -23,6 +23,16 @@ module cce_tag_merge #(
   output logic                   stall_event,
   output logic                   empty
 );
+  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
+  // The flag drives nothing else, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [7:0] head_valid;
   logic [7:0] released;
   logic [7:0] overflow_head;
@@ -95,7 +105,7 @@ module cce_tag_merge #(
       assign pipe_tag_ack[p] = ack;
 
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
           assert (!(arrived && landing_held));
           assert (!(last_count == 5'd31 && last_accepted[p]));
         end
