@@ -1,0 +1,983 @@
+// Test sequences of cce_tb, included inside the module
+
+// ---------------------------------------------------------------------
+// Sustained throughput
+// ---------------------------------------------------------------------
+// Tiles on pipes 0 to 3 are raw and those on the other pipes are one- or
+// two-fragment tiles of one to three sectors, so every raw tile lands on the
+// same four pipes. The figure is taken at the input over 512 tiles after 96.
+task automatic test_workload();
+  localparam int WARM = 96;
+  localparam int WINDOW = 512;
+  int      plan [$];
+  int      total;
+  longint  sectors;
+  longint  start_cycle;
+  longint  end_cycle;
+  longint  start_done;
+  longint  end_done;
+  realtime start_time;
+  realtime end_time;
+  real     rate;
+  real     output_rate;
+  real     average;
+
+  total = ((WARM + WINDOW + 64) / pipes + 1) * pipes;
+  sectors = 0;
+  for (int k = 0; k < total; k++) begin
+    int tile;
+    tile = (k % pipes) < 4 ? pick(raw_tiles) : pick(small_tiles);
+    plan.push_back(tile);
+    sectors += sectors_of(tile);
+  end
+  average = real'(sectors) / real'(total);
+  if (average > 8.0) fail($sformatf("bench: workload averages %0.2f sectors a tile", average));
+
+  set_ready(100, 100, 100);
+  sender_done = 0;
+  fork
+    begin
+      foreach (plan[k]) send_tile(plan[k]);
+      sender_done = 1;
+    end
+  join_none
+
+  while (!(tiles_accepted >= WARM)) @(posedge clk);
+  start_cycle = last_tile_cycle;
+  start_time  = last_tile_time;
+  start_done  = u_sb.tiles_done;
+  while (!(tiles_accepted >= WARM + WINDOW)) @(posedge clk);
+  end_cycle = last_tile_cycle;
+  end_time  = last_tile_time;
+  end_done  = u_sb.tiles_done;
+  while (!sender_done) @(posedge clk);
+
+  rate        = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
+  output_rate = real'(end_done - start_done) * 32.0 / real'(end_cycle - start_cycle);
+  $display("workload: %0d tiles, %0.2f sectors a tile, raw tiles on pipes 0 to 3 of %0d", total, average, pipes);
+  $display("FIGURE tiles_per_32_cycles %s", fixed2(rate));
+  $display("FIGURE workload_output_tiles_per_32_cycles %s", fixed2(output_rate));
+  $display("FIGURE workload_sectors_per_tile %0.2f", average);
+  $display("FIGURE workload_start_ns %0.1f", start_time);
+  $display("FIGURE workload_end_ns %0.1f", end_time);
+endtask
+
+// ---------------------------------------------------------------------
+// Latency of isolated tiles
+// ---------------------------------------------------------------------
+task automatic test_latency();
+  int class_max [CLASSES];
+  int worst;
+  worst = 0;
+  set_ready(100, 100, 100);
+  for (int c = 0; c < CLASSES; c++) begin
+    int n;
+    int count;
+    class_max[c] = 0;
+    n = class_tiles[c].size();
+    count = n < 8 ? n : 8;
+    for (int i = 0; i < count; i++) begin
+      int     tile;
+      longint count_before;
+      longint accept;
+      int     id;
+      int     pipe;
+      int     latency;
+      bit     hold;
+      tile = class_tiles[c][i * n / count];
+      hold = (i == 0);
+      drain();
+      repeat (40) @(posedge clk);
+      if (hold) set_ready(0, 0, 100);
+      count_before = tiles_accepted;
+      send_tile(tile);
+      while (!(tiles_accepted > count_before)) @(posedge clk);
+      accept = last_tile_cycle;
+      id     = last_tile_id;
+      pipe   = last_tile_pipe;
+      while (u_sb.first_offer[id] < 0) begin
+        @(posedge clk);
+        if (cycle - accept > 400) fail($sformatf("no sector of isolated case tile %0d after 400 cycles", tile));
+      end
+      latency = int'(u_sb.first_offer[id] - accept);
+      if (latency > class_max[c]) class_max[c] = latency;
+      if (latency > worst) worst = latency;
+
+      // The held tile identifies its pipe through STATUS
+      if (hold) begin
+        logic [31:0] value;
+        logic [7:0]  expected;
+        repeat (12) @(posedge clk);
+        read_ok(REG_STATUS, value);
+        expected = 8'((1 << pipes) - 1) & ~(8'(1) << pipe);
+        if (value[15:8] != expected || value[0])
+          fail($sformatf("STATUS 0x%08h with one tile in pipe %0d, expected idle bits 0x%02h and block busy",
+                         value, pipe, expected));
+        set_ready(100, 100, 100);
+      end
+    end
+    $display("FIGURE latency_class%0d_cycles %0d", c, class_max[c]);
+  end
+  $display("FIGURE latency_cycles %0d", worst);
+endtask
+
+// ---------------------------------------------------------------------
+// Raw tiles only
+// ---------------------------------------------------------------------
+// The queues are filled first with both channels blocked, so the input is
+// limited by credits from the start of the window.
+task automatic test_allraw();
+  localparam int SKIP = 40;
+  localparam int WINDOW = 400;
+  bit      stop;
+  longint  base;
+  longint  start_cycle;
+  longint  end_cycle;
+  longint  start_done;
+  longint  end_done;
+  real     input_rate;
+  real     output_rate;
+  real     expected;
+
+  stop = 0;
+  set_ready(0, 0, 100);
+  boundary_stall = 0;
+  sender_done = 0;
+  fork
+    begin
+      while (!stop) send_tile(pick(raw_tiles));
+      sender_done = 1;
+    end
+  join_none
+  while (!(boundary_stall)) @(posedge clk);
+  repeat (50) @(posedge clk);
+  set_ready(100, 100, 100);
+
+  base = tiles_accepted;
+  while (!(tiles_accepted >= base + SKIP)) @(posedge clk);
+  start_cycle = last_tile_cycle;
+  start_done  = u_sb.tiles_done;
+  while (!(tiles_accepted >= base + SKIP + WINDOW)) @(posedge clk);
+  end_cycle = last_tile_cycle;
+  end_done  = u_sb.tiles_done;
+  stop = 1;
+  while (!sender_done) @(posedge clk);
+
+  expected    = 64.0 / 9.0;
+  input_rate  = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
+  output_rate = real'(end_done - start_done) * 32.0 / real'(end_cycle - start_cycle);
+  $display("FIGURE allraw_tiles_per_32_cycles %s", fixed2(input_rate));
+  $display("FIGURE allraw_output_tiles_per_32_cycles %s", fixed2(output_rate));
+  if (input_rate < expected * 0.97 || input_rate > expected * 1.03)
+    fail($sformatf("raw tiles enter at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", input_rate, expected));
+  if (output_rate < expected * 0.97 || output_rate > expected * 1.03)
+    fail($sformatf("raw tiles leave at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", output_rate, expected));
+endtask
+
+// ---------------------------------------------------------------------
+// Backpressure
+// ---------------------------------------------------------------------
+task automatic test_backpressure();
+  bit done;
+
+  // One output blocked at a time
+  for (int channel = 0; channel < 3; channel++) begin
+    quiesce();
+    set_ready(100, 100, 100);
+    low_until[channel] = cycle + 800;
+    send_random_tiles(150, 20, 3);
+    drain();
+  end
+
+  // Random ready on all three, with long holds
+  quiesce();
+  set_ready(60, 70, 50);
+  done = 0;
+  fork
+    begin
+      send_random_tiles(300, 20, 3);
+      done = 1;
+    end
+    while (!done) begin
+      int channel;
+      repeat (random_range(20, 80)) @(posedge clk);
+      channel = random_range(0, 2);
+      low_until[channel] = cycle + random_range(0, 120);
+    end
+  join
+  set_ready(100, 100, 100);
+  drain();
+
+  // One pipe's credits run out with the channels blocked
+  credit_check(0);
+endtask
+
+// ---------------------------------------------------------------------
+// Register access
+// ---------------------------------------------------------------------
+function automatic ahb_xfer_t transfer(bit sel, bit write, logic [11:0] addr, logic [31:0] wdata,
+                                       logic [2:0] size = HSIZE_WORD, logic [1:0] trans = HTRANS_NONSEQ,
+                                       logic [2:0] burst = HBURST_SINGLE);
+  ahb_xfer_t x;
+  x = u_ahb.word(write, addr, wdata);
+  x.sel   = sel;
+  x.size  = size;
+  x.trans = trans;
+  x.burst = burst;
+  return x;
+endfunction
+
+task automatic run_batch(ahb_xfer_t batch [$]);
+  int index [$];
+  foreach (batch[i]) index.push_back(u_ahb.push(batch[i]));
+  ahb_wait(index[index.size() - 1]);
+  ahb_wait_all();
+  foreach (index[i]) check_transfer(index[i]);
+endtask
+
+task automatic short_traffic(int tiles);
+  set_ready(70, 70, 80);
+  send_tile(pick(raw_tiles));
+  send_loose_beat();
+  send_tile(pick(class_tiles[5]), 0, 1, 2);
+  for (int i = 0; i < tiles; i++) send_tile(pick_any(), 10, 2);
+  send_tile(pick(raw_tiles));
+  set_ready(100, 100, 100);
+  quiesce();
+endtask
+
+task automatic expect_counters_nonzero(string when);
+  logic [31:0] value;
+  for (int i = 0; i < COUNTERS; i++) begin
+    if (i == CNT_IN_STALL) continue;
+    read_ok(counter_addr(i), value);
+    if (value == 0) fail($sformatf("%s is 0 %s", reg_name(counter_addr(i)), when));
+  end
+endtask
+
+// The clearing write and one counted event in the same core cycle. A read at
+// the same hclk phase first finds the core cycle in which the core side
+// performs an access, counted in output stall cycles at the pins; the write
+// is then issued at that phase again with the stall ending in that cycle,
+// one cycle before it or one cycle after it.
+task automatic same_cycle_clear();
+  logic [31:0] value;
+  longint      stall_start;
+  longint      push_cycle;
+  longint      offset;
+  longint      phase;
+  longint      events;
+  int          index;
+  int          tile;
+
+  tile = class_tiles[0][0];
+
+  // Calibration
+  quiesce();
+  write_ok(REG_OUTPUT_STALLS, 32'h0);
+  set_ready(0, 0, 100);
+  events = ev_total[CNT_OUT_STALL];
+  send_tile(tile);
+  while (ev_total[CNT_OUT_STALL] == events) @(posedge clk);
+  repeat (10) @(posedge clk);
+  stall_start = output_stall_start;
+  @(negedge hclk);
+  phase = clk_phase_ps();
+  push_cycle = cycle;
+  index = u_ahb.push(u_ahb.word(0, REG_OUTPUT_STALLS, 0));
+  ahb_wait(index);
+  check_transfer(index);
+  if (u_ahb.log_entry[index].error) fail("AHB read of OUTPUT_STALLS got ERROR");
+  offset = stall_start + longint'(u_ahb.log_entry[index].rdata) - push_cycle;
+  set_ready(100, 100, 100);
+  quiesce();
+
+  for (int delta = -1; delta <= 1; delta++) begin
+    longint boundary;
+    write_ok(REG_OUTPUT_STALLS, 32'h0);
+    set_ready(0, 0, 100);
+    events = ev_total[CNT_OUT_STALL];
+    send_tile(tile);
+    while (ev_total[CNT_OUT_STALL] == events) @(posedge clk);
+    repeat (10) @(posedge clk);
+    @(negedge hclk);
+    while (clk_phase_ps() != phase) @(negedge hclk);
+    push_cycle = cycle;
+    boundary = push_cycle + offset + delta;
+    if (boundary <= cycle + 1) fail("bench: access offset too small to place the stall");
+    low_until[0] = boundary;
+    low_until[1] = boundary;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    index = u_ahb.push(u_ahb.word(1, REG_OUTPUT_STALLS, 32'hffff_ffff));
+    ahb_wait(index);
+    check_transfer(index);
+    if (u_ahb.log_entry[index].error) fail("AHB write of OUTPUT_STALLS got ERROR");
+    quiesce();
+    read_ok(REG_OUTPUT_STALLS, value);
+    if (value != 32'(delta + 1))
+      fail($sformatf("OUTPUT_STALLS reads %0d after a clearing write with the last stall %0d cycles from it, expected %0d",
+                     value, delta, delta + 1));
+    settle_counter_model(CNT_OUT_STALL, value);
+  end
+endtask
+
+task automatic test_ahb();
+  logic [31:0] value;
+  logic [31:0] saved [COUNTERS];
+  bit          error;
+  logic [11:0] unmapped [$];
+  ahb_xfer_t   batch [$];
+
+  unmapped = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC};
+  for (int i = 0; i < 6; i++) unmapped.push_back(12'h028 + 12'(4 * random_range(0, 1000)));
+
+  // Reset values and the unmapped space
+  check_reset_values();
+  foreach (unmapped[i]) read_ok(unmapped[i], value);
+  foreach (unmapped[i]) write_ok(unmapped[i], 32'hffff_ffff);
+  write_ok(REG_STATUS, 32'hffff_ffff);
+  check_registers();
+  foreach (unmapped[i]) read_ok(unmapped[i], value);
+
+  // CTRL
+  write_ok(REG_CTRL, 32'h0);
+  read_ok(REG_CTRL, value);
+  write_ok(REG_CTRL, 32'hffff_ffff);
+  read_ok(REG_CTRL, value);
+  write_ok(REG_CTRL, 32'hffff_fffe);
+  read_ok(REG_CTRL, value);
+  write_ok(REG_CTRL, 32'h0000_0001);
+  read_ok(REG_CTRL, value);
+
+  // Counting held off, then counting
+  write_ok(REG_CTRL, 32'h0);
+  short_traffic(24);
+  check_registers();
+  for (int i = 0; i < COUNTERS; i++) begin
+    read_ok(counter_addr(i), value);
+    if (value != 0) fail($sformatf("%s counted to %0d with count_enable clear", reg_name(counter_addr(i)), value));
+  end
+  write_ok(REG_CTRL, 32'h1);
+  short_traffic(24);
+  check_registers();
+  expect_counters_nonzero("after traffic with count_enable set");
+  credit_check(0);
+  read_ok(REG_INPUT_STALLS, value);
+  if (value == 0) fail("INPUT_STALLS is 0 after the input stalled");
+
+  // Clear by write, one counter at a time
+  for (int i = 0; i < COUNTERS; i++) begin
+    write_ok(counter_addr(i), random32());
+    read_ok(counter_addr(i), value);
+    if (value != 0) fail($sformatf("%s reads %0d after a clearing write", reg_name(counter_addr(i)), value));
+    check_registers();
+  end
+
+  same_cycle_clear();
+
+  // Wrong size or alignment: ERROR and no effect
+  short_traffic(8);
+  for (int i = 0; i < COUNTERS; i++) read_ok(counter_addr(i), saved[i]);
+  for (int size = 0; size < 8; size++) begin
+    if (size == HSIZE_WORD) continue;
+    batch.delete();
+    batch.push_back(transfer(1, 1, REG_CTRL, 32'h0, 3'(size)));
+    batch.push_back(transfer(1, 1, counter_addr(random_range(0, COUNTERS - 1)), 32'h0, 3'(size)));
+    batch.push_back(transfer(1, 0, REG_STATUS, 32'h0, 3'(size)));
+    batch.push_back(transfer(1, 1, 12'h0A0, 32'h0, 3'(size)));
+    run_batch(batch);
+  end
+  for (int offset = 1; offset < 4; offset++) begin
+    batch.delete();
+    batch.push_back(transfer(1, 1, REG_CTRL + 12'(offset), 32'h0));
+    batch.push_back(transfer(1, 1, counter_addr(random_range(0, COUNTERS - 1)) + 12'(offset), 32'h0));
+    batch.push_back(transfer(1, 0, REG_TILES_IN + 12'(offset), 32'h0));
+    batch.push_back(transfer(1, 0, 12'h301 + 12'(offset - 1), 32'h0));
+    run_batch(batch);
+  end
+  read_ok(REG_CTRL, value);
+  if (value != 1) fail("CTRL changed by a transfer that got ERROR");
+  for (int i = 0; i < COUNTERS; i++) begin
+    read_ok(counter_addr(i), value);
+    if (value != saved[i])
+      fail($sformatf("%s changed from %0d to %0d by transfers that got ERROR", reg_name(counter_addr(i)), saved[i], value));
+  end
+
+  // Back-to-back pipelined transfers, with ERROR among them
+  batch.delete();
+  for (int i = 0; i < 40; i++) begin
+    int choice;
+    choice = random_range(0, 9);
+    case (choice)
+      0: batch.push_back(transfer(1, 1, REG_CTRL, random32()));
+      1: batch.push_back(transfer(1, 0, REG_CTRL, 0));
+      2: batch.push_back(transfer(1, 0, REG_STATUS, 0));
+      3: batch.push_back(transfer(1, 1, counter_addr(random_range(0, COUNTERS - 1)), random32()));
+      4: batch.push_back(transfer(1, 1, REG_CTRL, 32'h0, 3'b000));
+      5: batch.push_back(transfer(1, 0, REG_TILES_IN + 12'h2, 0));
+      6: batch.push_back(transfer(1, 0, unmapped[random_range(0, unmapped.size() - 1)], 0));
+      default: batch.push_back(transfer(1, 0, counter_addr(random_range(0, COUNTERS - 1)), 0));
+    endcase
+  end
+  run_batch(batch);
+
+  // Another slave's transfers and wait states, bursts and BUSY
+  batch.delete();
+  write_ok(REG_CTRL, 32'h1);
+  for (int i = 0; i < 30; i++) begin
+    ahb_xfer_t x;
+    if (chance(40)) begin
+      x = transfer(0, chance(50), REG_CTRL, 32'h0);
+      x.other_waits = random_range(0, 3);
+    end else begin
+      x = transfer(1, 0, counter_addr(random_range(0, COUNTERS - 1)), 0);
+      x.idle_before = random_range(0, 2);
+    end
+    batch.push_back(x);
+  end
+  batch.push_back(transfer(1, 0, REG_CTRL, 0, HSIZE_WORD, HTRANS_NONSEQ, HBURST_INCR4));
+  batch.push_back(transfer(1, 0, REG_STATUS, 0, HSIZE_WORD, HTRANS_SEQ, HBURST_INCR4));
+  batch.push_back(transfer(1, 0, REG_FRAMING_ERRORS, 0, HSIZE_WORD, HTRANS_SEQ, HBURST_INCR4));
+  batch.push_back(transfer(1, 0, REG_TILES_IN, 0, HSIZE_WORD, HTRANS_SEQ, HBURST_INCR4));
+  batch.push_back(transfer(1, 1, 12'h040, 32'h5, HSIZE_WORD, HTRANS_NONSEQ, HBURST_INCR));
+  batch.push_back(transfer(1, 0, 12'h044, 0, HSIZE_WORD, HTRANS_BUSY, HBURST_INCR));
+  batch.push_back(transfer(1, 1, 12'h044, 32'h5, HSIZE_WORD, HTRANS_SEQ, HBURST_INCR));
+  batch.push_back(transfer(1, 0, REG_CTRL, 0, HSIZE_WORD, HTRANS_BUSY, HBURST_INCR));
+  batch.push_back(transfer(1, 0, REG_CTRL, 0));
+  run_batch(batch);
+  read_ok(REG_CTRL, value);
+  if (value != 1) fail("CTRL changed by a write to another slave");
+
+  // Reads while events happen
+  begin
+    bit done;
+    done = 0;
+    fork
+      begin
+        set_ready(60, 60, 60);
+        send_random_tiles(120, 20, 2);
+        drain();
+        done = 1;
+      end
+      while (!done) begin
+        bit read_error;
+        reg_read(chance(20) ? REG_STATUS : counter_addr(random_range(0, COUNTERS - 1)), value, read_error);
+        if (read_error) fail("AHB read got ERROR during traffic");
+      end
+    join
+  end
+  set_ready(100, 100, 100);
+endtask
+
+// ---------------------------------------------------------------------
+// Core reset
+// ---------------------------------------------------------------------
+// AHB accesses around a core reset: one that the hclk side must already see
+// in reset, then a write in the first hclk cycle after the core comes out of
+// reset, and reads on every hclk cycle from the rise of rst_n until one is
+// answered OKAY.
+task automatic ahb_around_reset(int record, int length, bit first_cycle);
+  int      index;
+  bit      seen_okay;
+  realtime target;
+
+  while (record >= resets) @(posedge clk);
+  if (!first_cycle) begin
+    while (fall_edge[record][5] == NEVER) @(posedge clk);
+    push_at(u_ahb.word(1, REG_CTRL, 32'h0), fall_edge[record][5] + 3.0 * HCLK_PERIOD + 0.1, index);
+    ahb_wait(index);
+    check_transfer(index);
+    index = u_ahb.push(u_ahb.word(0, REG_TILES_IN, 0));
+    ahb_wait(index);
+    check_transfer(index);
+  end else begin
+    // First hclk edge after the third clk edge after the rise of rst_n
+    target = clk_edge_after(reset_fall[record] + real'(length) * clk_period, 3);
+    push_at(u_ahb.word(1, REG_CTRL, 32'h0), target, index);
+    ahb_wait(index);
+    check_transfer(index);
+  end
+
+  seen_okay = 0;
+  for (int i = 0; i < 10; i++) begin
+    index = u_ahb.push(u_ahb.word(0, REG_CTRL, 0));
+    ahb_wait(index);
+    check_transfer(index);
+    if (u_ahb.log_entry[index].error && seen_okay) fail("AHB ERROR after an OKAY once the core left reset");
+    if (!u_ahb.log_entry[index].error) seen_okay = 1;
+  end
+  if (!seen_okay) fail("AHB still answers ERROR well after the core reset");
+  write_ok(REG_CTRL, 32'h1);
+endtask
+
+function automatic bit sector_output_in_progress();
+  for (int p = 0; p < 8; p++)
+    if (u_sb.pipe_queue[p].size() > 0 && u_sb.pipe_queue[p][0].next_index > 0 &&
+        u_sb.pipe_queue[p][0].next_index < u_sb.pipe_queue[p][0].sectors - 1) return 1;
+  return 0;
+endfunction
+
+task automatic test_core_reset();
+  for (int kind = 0; kind < 8; kind++) begin
+    int record;
+    int length;
+    bit sending;
+    quiesce();
+    check_registers();
+    set_ready(85, 85, 85);
+    sending = 1;
+    fork
+      begin
+        if (kind != 5) begin
+          if (kind == 4) for (int i = 0; i < 30; i++) send_tile(pick(class_tiles[chance(50) ? 9 : 7]), 10, 2);
+          else send_random_tiles(90, 15, 2);
+        end
+        sending = 0;
+      end
+    join_none
+
+    // Trigger
+    case (kind)
+      0, 1, 2, 3: begin
+        repeat (random_range(60, 200)) @(posedge clk);
+        while (!(have_current && frag_valid && current_beat.tile >= 0 && current_beat.beat == kind)) @(posedge clk);
+      end
+      4: begin
+        set_ready(100, 100, 100);
+        repeat (80) @(posedge clk);
+        while (!sector_output_in_progress()) @(posedge clk);
+      end
+      5: repeat (50) @(posedge clk);
+      default: repeat (random_range(100, 400)) @(posedge clk);
+    endcase
+
+    record = resets;
+    length = kind == 7 ? random_range(17, 40) : 16;
+    fork
+      core_reset(length);
+      ahb_around_reset(record, length, kind % 2 == 1);
+    join
+    wait_core_ready();
+    while (sending) @(posedge clk);
+    set_ready(100, 100, 100);
+    quiesce();
+    check_registers();
+  end
+endtask
+
+// ---------------------------------------------------------------------
+// Fabric reset
+// ---------------------------------------------------------------------
+task automatic read_all(output logic [31:0] values [COUNTERS + 2]);
+  read_ok(REG_CTRL, values[0]);
+  read_ok(REG_STATUS, values[1]);
+  for (int i = 0; i < COUNTERS; i++) read_ok(counter_addr(i), values[i + 2]);
+endtask
+
+task automatic test_fabric_reset();
+  logic [31:0] snapshot [COUNTERS + 2];
+  logic [31:0] after [COUNTERS + 2];
+  logic [31:0] value;
+
+  // Fabric reset alone in mid-traffic
+  begin
+    bit done;
+    done = 0;
+    set_ready(80, 80, 80);
+    fork
+      begin
+        send_random_tiles(160, 15, 2);
+        drain();
+        done = 1;
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          repeat (random_range(20, 60)) @(posedge hclk);
+          void'(u_ahb.push(u_ahb.word(0, counter_addr(random_range(0, COUNTERS - 1)), 0)));
+          repeat (random_range(0, 6)) @(posedge hclk);
+          bus_reset(8);
+          repeat (random_range(0, 3)) @(posedge hclk);
+          read_ok(REG_TILES_IN, value);
+        end
+        while (!done) begin
+          bit read_error;
+          reg_read(counter_addr(random_range(0, COUNTERS - 1)), value, read_error);
+          if (read_error) fail("AHB read got ERROR after a fabric reset");
+        end
+      end
+    join
+  end
+  set_ready(100, 100, 100);
+  quiesce();
+  check_registers();
+
+  // Fabric reset on each hclk cycle of a transfer in flight
+  for (int kind = 0; kind < 3; kind++) begin
+    for (int d = -1; d <= 11; d++) begin
+      int          index;
+      int          probe;
+      int          target;
+      logic [11:0] addr;
+      logic [31:0] old_value;
+      bit          write;
+
+      write  = kind != 2;
+      addr   = kind == 1 ? REG_TILES_IN : REG_CTRL;
+      target = kind == 1 ? 2 + CNT_TILES_IN : 0;
+      if (kind == 1) begin
+        read_ok(REG_TILES_IN, value);
+        if (value == 0) short_traffic(4);
+      end
+      if (kind == 2) write_ok(REG_CTRL, 32'h0);
+      repeat (4) @(posedge hclk);
+      read_all(snapshot);
+      old_value = snapshot[target];
+
+      @(negedge hclk);
+      index = u_ahb.push(u_ahb.word(write, addr, 32'hffff_fffe));
+      repeat (d + 1) @(negedge hclk);
+      probe = -1;
+      u_ahb.start_bus_reset(8);
+      probe = u_ahb.push(u_ahb.word(0, addr, 0));
+      ahb_wait(probe);
+      ahb_wait(index);
+
+      // The read in the first cycle after the reset
+      if (u_ahb.log_entry[probe].error) fail("AHB read in the first hclk cycle after a fabric reset got ERROR");
+      value = u_ahb.log_entry[probe].rdata;
+      if (write && value != old_value && value != 32'h0)
+        fail($sformatf("%s reads 0x%08h after a fabric reset cut its write, old value 0x%08h",
+                       reg_name(addr), value, old_value));
+      if (!write && value != old_value)
+        fail($sformatf("%s reads 0x%08h after a fabric reset cut a read, expected 0x%08h", reg_name(addr), value, old_value));
+      if (!u_ahb.log_entry[index].aborted && !u_ahb.log_entry[index].error && write && value != 32'h0)
+        fail($sformatf("%s write completed OKAY before the fabric reset but reads 0x%08h", reg_name(addr), value));
+
+      // Settle the models on what the design chose, then look at every register
+      if (kind == 0) begin
+        ctrl_value    = value[0];
+        ctrl_previous = value[0];
+        count_enable_model = value[0];
+        for (int i = 0; i < COUNTERS; i++) begin
+          frozen_lo[i] = ev_total[i];
+          frozen_hi[i] = ev_total[i];
+        end
+      end
+      if (kind == 1) settle_counter_model(CNT_TILES_IN, value);
+      read_all(after);
+      for (int i = 0; i < COUNTERS + 2; i++) begin
+        logic [31:0] expected;
+        expected = (i == target) ? value : snapshot[i];
+        if (after[i] != expected)
+          fail($sformatf("register %0d reads 0x%08h after a fabric reset at cycle %0d of a transfer to %s, expected 0x%08h",
+                         i, after[i], d, reg_name(addr), expected));
+      end
+      if (kind != 1) write_ok(REG_CTRL, 32'h1);
+    end
+  end
+
+  // Write and read in the first hclk cycle after the reset
+  for (int i = 0; i < 2; i++) begin
+    int w;
+    int r;
+    u_ahb.start_bus_reset(8);
+    w = u_ahb.push(u_ahb.word(1, REG_CTRL, i == 0 ? 32'h0 : 32'h1));
+    r = u_ahb.push(u_ahb.word(0, REG_CTRL, 0));
+    ahb_wait(r);
+    if (u_ahb.log_entry[w].error || u_ahb.log_entry[r].error)
+      fail("AHB transfer in the first hclk cycle after a fabric reset got ERROR");
+    if (u_ahb.log_entry[r].rdata != (i == 0 ? 0 : 1))
+      fail($sformatf("CTRL reads %0d after a write in the first hclk cycle after a fabric reset", u_ahb.log_entry[r].rdata));
+    check_transfer(w);
+    check_transfer(r);
+  end
+  read_ok(REG_CTRL, value);
+endtask
+
+// ---------------------------------------------------------------------
+// Both resets
+// ---------------------------------------------------------------------
+task automatic test_both_resets();
+  // Power-up applied both resets together at their minimum lengths
+  check_reset_values();
+  set_ready(80, 80, 80);
+  send_random_tiles(60, 10, 2);
+  set_ready(100, 100, 100);
+  quiesce();
+  check_registers();
+
+  for (int kind = 0; kind < 4; kind++) begin
+    bit sending;
+    sending = 1;
+    set_ready(85, 85, 85);
+    fork
+      begin
+        send_random_tiles(60, 10, 2);
+        sending = 0;
+      end
+    join_none
+    repeat (random_range(100, 250)) @(posedge clk);
+    void'(u_ahb.push(u_ahb.word(0, REG_TILES_IN, 0)));
+    repeat (random_range(0, 4)) @(posedge hclk);
+    case (kind)
+      0: fork
+           core_reset(16);
+           begin #(3.0); bus_reset(8); end
+         join
+      1: fork
+           bus_reset(8);
+           begin #(4.0); core_reset(16); end
+         join
+      2: fork
+           bus_reset(8);
+           core_reset(16);
+         join
+      default: fork
+           core_reset(16);
+           begin #(12.0); bus_reset(8); end
+         join
+    endcase
+    wait_core_ready();
+    check_reset_values_after_core_reset();
+    while (sending) @(posedge clk);
+    set_ready(100, 100, 100);
+    quiesce();
+    check_registers();
+  end
+endtask
+
+task automatic check_reset_values_after_core_reset();
+  logic [31:0] value;
+  read_ok(REG_CTRL, value);
+  if (value != 32'h1) fail($sformatf("CTRL reads 0x%08h after a core reset", value));
+endtask
+
+// ---------------------------------------------------------------------
+// Core reset against AHB transfers in flight
+// ---------------------------------------------------------------------
+task automatic test_crossing_reset();
+  logic [31:0] value;
+
+  for (int kind = 0; kind < 2; kind++) begin
+    for (int d = -2; d <= 10; d++) begin
+      int      index;
+      int      record;
+      bit      write;
+      realtime fall;
+      write = kind == 1;
+      wait_core_ready();
+      repeat (random_range(0, 5)) @(posedge clk);
+      #(real'(random_range(0, 99)) * 0.01 * HCLK_PERIOD);
+      if (!write) write_ok(REG_CTRL, 32'h0);
+
+      @(negedge hclk);
+      index = u_ahb.push(u_ahb.word(write, REG_CTRL, 32'h0));
+      fall = $realtime + 1.5 * HCLK_PERIOD + real'(d) * HCLK_PERIOD + real'(random_range(1, 99)) * 0.01 * HCLK_PERIOD;
+      record = resets;
+      reset_busy = 1;
+      fork
+        core_reset_at(fall, 16);
+      join_none
+      ahb_wait(index);
+      check_transfer(index);
+      if (!write && !u_ahb.log_entry[index].error && u_ahb.log_entry[index].rdata != 0)
+        fail($sformatf("CTRL read in flight at a core reset %0d hclk cycles after it started returned %0d, its value before the reset was 0",
+                       d, u_ahb.log_entry[index].rdata));
+      while (reset_busy) @(posedge clk);
+      wait_core_ready();
+      read_ok(REG_CTRL, value);
+      if (value != 1) fail($sformatf("CTRL reads %0d after a core reset that cut a %s", value, write ? "write" : "read"));
+    end
+  end
+
+  // A write whose address phase follows the fall of rst_n before the hclk side can see it
+  for (int i = 0; i < 4; i++) begin
+    int      index;
+    int      record;
+    realtime fall;
+    realtime edge4;
+    realtime accept;
+    wait_core_ready();
+    repeat (random_range(0, 5)) @(posedge clk);
+    fall = off_edge($realtime + 10.0 + real'(random_range(0, 99)) * 0.01 * clk_period);
+    edge4 = clk_edge_after(fall, 4);
+    accept = hclk_edge_at_or_after(edge4 + 0.05);
+    record = resets;
+    reset_busy = 1;
+    fork
+      core_reset_at(fall, 16);
+    join_none
+    wait_until(accept - 1.5 * HCLK_PERIOD - 0.3);
+    push_at(u_ahb.word(1, REG_CTRL, 32'h0), accept, index);
+    ahb_wait(index);
+    if (u_ahb.log_entry[index].t_accept < fall)
+      fail("bench: the write's address phase came before the fall of rst_n");
+    if (!u_ahb.log_entry[index].error)
+      fail($sformatf("AHB write accepted %0.3f ns after rst_n fell got OKAY, the core was in reset when it arrived",
+                     u_ahb.log_entry[index].t_accept - fall));
+    check_transfer(index);
+    while (reset_busy) @(posedge clk);
+    wait_core_ready();
+    read_ok(REG_CTRL, value);
+    if (value != 1) fail("CTRL changed by a write that arrived during a core reset");
+  end
+endtask
+
+// ---------------------------------------------------------------------
+// Framing
+// ---------------------------------------------------------------------
+task automatic expect_busy_pipes(logic [7:0] busy, string when);
+  logic [31:0] value;
+  logic [7:0]  expected;
+  read_ok(REG_STATUS, value);
+  expected = 8'((1 << pipes) - 1) & ~busy;
+  if (value[15:8] != expected)
+    fail($sformatf("STATUS idle bits 0x%02h %s, expected 0x%02h", value[15:8], when, expected));
+endtask
+
+task automatic test_framing();
+  // Beats not marked first at a tile boundary
+  quiesce();
+  set_ready(100, 100, 100);
+  send_loose_beat();
+  send_tile(pick_any());
+  send_loose_beat();
+  send_loose_beat();
+  send_tile(pick_any());
+  send_tile(pick_any());
+  send_loose_beat();
+  quiesce();
+  check_registers();
+
+  // A first beat after one, two or three beats of a tile
+  for (int k = 1; k <= 3; k++) begin
+    int     pipe;
+    longint count_before;
+    quiesce();
+    set_ready(0, 0, 100);
+    pipe = dist_rr;
+    count_before = tiles_accepted;
+    send_tile(pick_any(), 0, 1, k);
+    send_tile(pick_any());
+    while (!(tiles_accepted > count_before)) @(posedge clk);
+    repeat (15) @(posedge clk);
+    expect_busy_pipes(8'(1) << pipe, $sformatf("after a tile cut at beat %0d", k));
+    count_before = tiles_accepted;
+    send_tile(pick_any());
+    while (!(tiles_accepted > count_before)) @(posedge clk);
+    repeat (15) @(posedge clk);
+    expect_busy_pipes((8'(1) << pipe) | (8'(1) << ((pipe + 1) % pipes)), "after the tile that follows a cut");
+    set_ready(100, 100, 100);
+    quiesce();
+    check_registers();
+  end
+
+  // Cuts of cuts, with gaps and the channels busy
+  set_ready(70, 70, 70);
+  for (int i = 0; i < 30; i++) begin
+    if (chance(30)) send_loose_beat();
+    if (chance(50)) send_tile(pick_any(), 20, 2, random_range(1, 3));
+    if (chance(30)) send_tile(pick_any(), 20, 2, random_range(1, 3));
+    send_tile(pick_any(), 20, 2);
+  end
+  set_ready(100, 100, 100);
+  quiesce();
+  check_registers();
+
+  // Forty cuts in one slot of one pipe, then no credit may be missing
+  for (int i = 0; i < 40; i++) send_tile(pick_any(), 0, 1, random_range(1, 3));
+  send_tile(pick_any());
+  quiesce();
+  check_registers();
+  credit_check(1);
+endtask
+
+// ---------------------------------------------------------------------
+// Channel choice and tag order
+// ---------------------------------------------------------------------
+task automatic test_channels();
+  int multi [$];
+  foreach (class_tiles[5][i]) if (sectors_of(class_tiles[5][i]) >= 2) multi.push_back(class_tiles[5][i]);
+
+  for (int rep = 0; rep < 2 * pipes; rep++) begin
+    int     pipe;
+    int     first_id;
+    int     channel;
+    longint count_before;
+    quiesce();
+    set_ready(0, 0, 100);
+    pipe = dist_rr;
+    count_before = tiles_accepted;
+    send_tile(rep % 2 == 0 ? pick(small_tiles) : pick(multi));
+    while (!(tiles_accepted > count_before)) @(posedge clk);
+    first_id = last_tile_id;
+    while (u_sb.first_offer[first_id] < 0) @(posedge clk);
+    @(negedge clk);
+    channel = (sec0_valid && sec0_id == first_id) ? 0 : 1;
+
+    // Its channel stays blocked while the other one runs
+    low_until[channel] = cycle + 300;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    for (int i = 0; i < 3 * pipes; i++) send_tile(i % 2 == 0 ? pick(small_tiles) : pick(multi));
+    drain();
+    if (pipe != 0 && u_sb.tiles_done == 0) fail("bench: nothing delivered");
+  end
+
+  // Several pipes' first sectors waiting, both channels freed together
+  for (int rep = 0; rep < 4; rep++) begin
+    quiesce();
+    set_ready(0, 0, 100);
+    for (int i = 0; i < 2 * pipes; i++) send_tile(rep % 2 == 0 ? pick(small_tiles) : pick(multi));
+    repeat (120) @(posedge clk);
+    set_ready(100, 100, 100);
+    drain();
+  end
+
+  // Alternating channels
+  quiesce();
+  set_ready(50, 50, 100);
+  send_random_tiles(200, 0, 1);
+  set_ready(100, 100, 100);
+  drain();
+endtask
+
+// ---------------------------------------------------------------------
+// Random traffic
+// ---------------------------------------------------------------------
+task automatic test_random();
+  bit          done;
+  logic [31:0] value;
+  done = 0;
+  fork
+    begin
+      send_random_tiles(1500, 25, 4);
+      drain();
+      done = 1;
+    end
+    while (!done) begin
+      int choice;
+      repeat (random_range(50, 250)) @(posedge clk);
+      choice = random_range(0, 4);
+      case (choice)
+        0: set_ready(100, 100, 100);
+        1: set_ready(random_range(20, 100), random_range(20, 100), random_range(20, 100));
+        2: low_until[random_range(0, 2)] = cycle + random_range(10, 200);
+        default: set_ready(random_range(60, 100), random_range(60, 100), random_range(60, 100));
+      endcase
+    end
+    while (!done) begin
+      int  choice;
+      bit  error;
+      repeat (random_range(0, 10)) @(posedge hclk);
+      choice = random_range(0, 19);
+      if (choice == 0) reg_write(counter_addr(random_range(0, COUNTERS - 1)), random32(), error);
+      else if (choice == 1) reg_read(12'h028 + 12'(4 * random_range(0, 100)), value, error);
+      else if (choice < 5) reg_read(REG_STATUS, value, error);
+      else reg_read(counter_addr(random_range(0, COUNTERS - 1)), value, error);
+      if (error) fail("AHB transfer got ERROR during random traffic");
+    end
+  join
+  set_ready(100, 100, 100);
+endtask
