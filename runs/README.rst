@@ -37,6 +37,7 @@ Records:
 ==========================================================================  ==========================================
 Record                                                                      Decision
 ==========================================================================  ==========================================
+First synthesis and the pipe count (``first_synthesis.rst``)                ``PIPES`` = 6
 Pipe: area against delay mapping                                            area mapping for synthesis
 Pipe: scan enable, fanout limit and the new outline                         functional case analysis on ``scan_en``,
                                                                             fanout limit of 32

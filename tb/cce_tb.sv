@@ -171,6 +171,8 @@ module cce_tb;
   // Run state
   string   test_name = "";
   bit      sender_done = 0;
+  bit      sender_stop = 0;
+  int      sender_sent = 0;
   bit      reset_busy = 0;
   int      pipes = 0;
   bit      checking = 0;
@@ -515,6 +517,8 @@ module cce_tb;
   bit     output_stalled = 0;
   longint output_stall_start = 0;
   longint last_output_stall = 0;
+  longint last_tag_cycle = 0;
+  realtime last_tag_time = 0;
 
   always @(posedge clk) begin
     int events [COUNTERS];
@@ -555,6 +559,8 @@ module cce_tb;
       if (sec0_valid && sec0_ready) events[CNT_CH0] = 1;
       if (sec1_valid && sec1_ready) events[CNT_CH1] = 1;
       if (tag_valid && tag_ready) begin
+        last_tag_cycle = cycle;
+        last_tag_time  = $realtime;
         if (tag_data[3:0] == 4'd9) events[CNT_RAW] = 1;
         else events[CNT_CODED] = 1;
       end
@@ -837,6 +843,14 @@ module cce_tb;
   // ---------------------------------------------------------------------
   // Common steps
   // ---------------------------------------------------------------------
+  // Cycle and time of the tag that brings the delivered count to the target
+  task automatic wait_tags(longint target, output longint at_cycle, output realtime at_time);
+    while (u_sb.tiles_done < target) @(posedge clk);
+    at_cycle = last_tag_cycle;
+    at_time  = last_tag_time;
+    if (u_sb.tiles_done != target) fail("bench: two tags counted in one cycle");
+  endtask
+
   task automatic drain(int timeout_cycles = 20000);
     longint start;
     start = cycle;
@@ -900,30 +914,28 @@ module cce_tb;
   // With every sector channel blocked from an empty block, the input must take
   // at least 16 tiles for each pipe before it stalls at a tile boundary.
   task automatic credit_check(bit with_cuts);
-    int sent;
-    bit stop;
     int cut_ids [4];
     quiesce();
     // Cut tiles take their IDs from four that no whole tile uses meanwhile
     for (int i = 0; i < 4; i++) allocate_id(cut_ids[i]);
     set_ready(0, 0, 100);
     boundary_stall = 0;
-    sent = 0;
-    stop = 0;
+    sender_sent = 0;
+    sender_stop = 0;
     sender_done = 0;
     fork
       begin
-        while (!stop && sent < 240) begin
-          if (with_cuts) send_tile(pick(raw_tiles), 0, 1, random_range(1, 3), cut_ids[sent % 4]);
+        while (!sender_stop && sender_sent < 240) begin
+          if (with_cuts) send_tile(pick(raw_tiles), 0, 1, random_range(1, 3), cut_ids[sender_sent % 4]);
           send_tile(pick(raw_tiles));
-          sent++;
+          sender_sent++;
         end
         sender_done = 1;
       end
     join_none
     while (!boundary_stall && !(sender_done && beat_queue.size() == 0 && !have_current)) @(posedge clk);
-    stop = 1;
-    if (!boundary_stall) fail($sformatf("input never stalled with both sector channels blocked (%0d tiles taken)", sent));
+    sender_stop = 1;
+    if (!boundary_stall) fail($sformatf("input never stalled with both sector channels blocked (%0d tiles taken)", sender_sent));
     if (boundary_stall_outstanding < 16)
       fail($sformatf("input stalled for pipe %0d holding only %0d tiles, it has 16 credits",
                      boundary_stall_pipe, boundary_stall_outstanding));

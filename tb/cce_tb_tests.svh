@@ -5,24 +5,25 @@
 // ---------------------------------------------------------------------
 // Tiles on pipes 0 to 3 are raw and those on the other pipes are one- or
 // two-fragment tiles of one to three sectors, so every raw tile lands on the
-// same four pipes. The figure is taken at the input over 512 tiles after 96.
+// same four pipes. The rate is taken from the tags over 512 tiles after 128,
+// while the input is still offered tiles without a gap.
 task automatic test_workload();
-  localparam int WARM = 96;
+  localparam int WARM = 128;
   localparam int WINDOW = 512;
   int      plan [$];
   int      total;
   longint  sectors;
   longint  start_cycle;
   longint  end_cycle;
-  longint  start_done;
-  longint  end_done;
+  longint  start_accepted;
+  longint  end_accepted;
   realtime start_time;
   realtime end_time;
   real     rate;
-  real     output_rate;
+  real     input_rate;
   real     average;
 
-  total = ((WARM + WINDOW + 64) / pipes + 1) * pipes;
+  total = ((WARM + WINDOW + 256) / pipes + 1) * pipes;
   sectors = 0;
   for (int k = 0; k < total; k++) begin
     int tile;
@@ -42,21 +43,18 @@ task automatic test_workload();
     end
   join_none
 
-  while (!(tiles_accepted >= WARM)) @(posedge clk);
-  start_cycle = last_tile_cycle;
-  start_time  = last_tile_time;
-  start_done  = u_sb.tiles_done;
-  while (!(tiles_accepted >= WARM + WINDOW)) @(posedge clk);
-  end_cycle = last_tile_cycle;
-  end_time  = last_tile_time;
-  end_done  = u_sb.tiles_done;
+  wait_tags(WARM, start_cycle, start_time);
+  start_accepted = tiles_accepted;
+  wait_tags(WARM + WINDOW, end_cycle, end_time);
+  end_accepted = tiles_accepted;
+  if (sender_done) fail("bench: the workload's input ran dry inside the window");
   while (!sender_done) @(posedge clk);
 
-  rate        = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
-  output_rate = real'(end_done - start_done) * 32.0 / real'(end_cycle - start_cycle);
+  rate       = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
+  input_rate = real'(end_accepted - start_accepted) * 32.0 / real'(end_cycle - start_cycle);
   $display("workload: %0d tiles, %0.2f sectors a tile, raw tiles on pipes 0 to 3 of %0d", total, average, pipes);
   $display("FIGURE tiles_per_32_cycles %s", fixed2(rate));
-  $display("FIGURE workload_output_tiles_per_32_cycles %s", fixed2(output_rate));
+  $display("FIGURE workload_input_tiles_per_32_cycles %s", fixed2(input_rate));
   $display("FIGURE workload_sectors_per_tile %0.2f", average);
   $display("FIGURE workload_start_ns %0.1f", start_time);
   $display("FIGURE workload_end_ns %0.1f", end_time);
@@ -129,49 +127,48 @@ endtask
 task automatic test_allraw();
   localparam int SKIP = 40;
   localparam int WINDOW = 400;
-  bit      stop;
   longint  base;
   longint  start_cycle;
   longint  end_cycle;
-  longint  start_done;
-  longint  end_done;
+  longint  start_accepted;
+  longint  end_accepted;
+  realtime start_time;
+  realtime end_time;
   real     input_rate;
   real     output_rate;
   real     expected;
 
-  stop = 0;
+  sender_stop = 0;
   set_ready(0, 0, 100);
   boundary_stall = 0;
   sender_done = 0;
   fork
     begin
-      while (!stop) send_tile(pick(raw_tiles));
+      while (!sender_stop) send_tile(pick(raw_tiles));
       sender_done = 1;
     end
   join_none
-  while (!(boundary_stall)) @(posedge clk);
+  while (!boundary_stall) @(posedge clk);
   repeat (50) @(posedge clk);
   set_ready(100, 100, 100);
 
-  base = tiles_accepted;
-  while (!(tiles_accepted >= base + SKIP)) @(posedge clk);
-  start_cycle = last_tile_cycle;
-  start_done  = u_sb.tiles_done;
-  while (!(tiles_accepted >= base + SKIP + WINDOW)) @(posedge clk);
-  end_cycle = last_tile_cycle;
-  end_done  = u_sb.tiles_done;
-  stop = 1;
+  base = u_sb.tiles_done;
+  wait_tags(base + SKIP, start_cycle, start_time);
+  start_accepted = tiles_accepted;
+  wait_tags(base + SKIP + WINDOW, end_cycle, end_time);
+  end_accepted = tiles_accepted;
+  sender_stop = 1;
   while (!sender_done) @(posedge clk);
 
   expected    = 64.0 / 9.0;
-  input_rate  = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
-  output_rate = real'(end_done - start_done) * 32.0 / real'(end_cycle - start_cycle);
-  $display("FIGURE allraw_tiles_per_32_cycles %s", fixed2(input_rate));
-  $display("FIGURE allraw_output_tiles_per_32_cycles %s", fixed2(output_rate));
-  if (input_rate < expected * 0.97 || input_rate > expected * 1.03)
-    fail($sformatf("raw tiles enter at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", input_rate, expected));
+  output_rate = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
+  input_rate  = real'(end_accepted - start_accepted) * 32.0 / real'(end_cycle - start_cycle);
+  $display("FIGURE allraw_tiles_per_32_cycles %s", fixed2(output_rate));
+  $display("FIGURE allraw_input_tiles_per_32_cycles %s", fixed2(input_rate));
   if (output_rate < expected * 0.97 || output_rate > expected * 1.03)
     fail($sformatf("raw tiles leave at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", output_rate, expected));
+  if (input_rate < expected * 0.97 || input_rate > expected * 1.03)
+    fail($sformatf("raw tiles enter at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", input_rate, expected));
 endtask
 
 // ---------------------------------------------------------------------
