@@ -4,6 +4,7 @@
     "rtl/cce_sync.sv",
     "rtl/cce_reset_sync.sv",
     "rtl/cce_clock_gate.sv",
+    "rtl/cce_reset_check.sv",
     "rtl/cce_sram_64x256.sv",
     "rtl/cce_sram_64x28.sv",
     "rtl/cce_skid_buffer.sv",
@@ -64,7 +65,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=latency",

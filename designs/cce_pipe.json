@@ -2,6 +2,7 @@
   "top": "cce_pipe",
   "files": [
     "rtl/cce_clock_gate.sv",
+    "rtl/cce_reset_check.sv",
     "rtl/cce_sram_64x256.sv",
     "rtl/cce_sram_64x28.sv",
     "rtl/cce_pipe_in.sv",
@@ -52,7 +53,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 8,
     "instance": "dut.pipe[0].u_pipe",
     "plusargs": [
       "+test=workload",

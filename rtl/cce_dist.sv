@@ -91,15 +91,14 @@ module cce_dist #(
     end
   end
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   for (genvar p = 0; p < 8; p++) begin : credit
     if (p < PIPES) begin : present
@@ -119,7 +118,7 @@ module cce_dist #(
       assign credit_available[p] = count != 5'd0;
 
       always_ff @(posedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && checking) begin
           assert (count <= 5'd16);
           assert (!(take && count == 5'd0));
         end

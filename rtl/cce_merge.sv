@@ -324,20 +324,19 @@ module cce_merge #(
     end
   end
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   // Channel rules. A column goes to one channel a cycle, and a pipe's waiting last sectors are
   // all on one channel.
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checking) begin
       assert ((grant0 & grant1) == '0);
       assert ((grant0 & (grant0 - 1'b1)) == '0);
       assert ((grant1 & (grant1 - 1'b1)) == '0);

@@ -26,15 +26,14 @@ module cce_merge_column #(
   // Sector word: id, index, last, data
   localparam int SECTOR_BITS = 269;
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   logic full;
   logic [1:0] head_valid;
@@ -115,7 +114,7 @@ module cce_merge_column #(
 
       // Two credits, so a third sector never arrives
       always_ff @(posedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && checking) begin
           assert (!(arrived && landing_held));
         end
       end
@@ -194,7 +193,7 @@ module cce_merge_column #(
   assign word = head[SECTOR_BITS-1:0];
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checking) begin
       assert (leave != 2'd3);
       assert (!(taken && !valid));
     end

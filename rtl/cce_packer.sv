@@ -109,19 +109,18 @@ module cce_packer (
 
   assign idle = offset == 8'd0 && !waiting && !pending && !sector_valid;
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   // Pass two spaces tiles so that a slot never meets the remainder of the previous tile.
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checking) begin
       a_no_slot_on_remainder: assert (!((waiting || pending) && slot_valid));
     end
   end

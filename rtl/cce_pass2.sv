@@ -658,19 +658,18 @@ module cce_pass2 (
   assign idle = !desc_taken && !run && !word_valid && !flight_valid && !stage1_valid
              && form_left == 2'd0 && !slot_valid;
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   // Invariants of the issue schedule
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checking) begin
       a_word_overwrite: assert (!(flight_valid && word_valid && !word_done));
       a_stage2_overwrite: assert (!(stage2_load && !stage2_frees));
     end

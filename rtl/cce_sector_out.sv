@@ -178,19 +178,18 @@ module cce_sector_out (
              && !read_valid && !sec_valid && !tag_valid
              && sector_credits == 2'd2 && tag_credits == 2'd2;
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   // Invariants
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checking) begin
       a_credits: assert (sector_credits <= 2'd2 && tag_credits <= 2'd2);
       a_buffer: assert (stored <= 7'd64 && free <= 7'd64 && tile_credits <= 4'd8);
       a_single_port: assert (!(sector_valid && read));

@@ -19,15 +19,14 @@ module cce_skid_buffer #(
   input  logic             ready,
   output logic [WIDTH-1:0] data
 );
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   logic accept;
   logic head_load;
@@ -74,7 +73,7 @@ module cce_skid_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && checking) begin
       assert (!(take && full));
       assert (take || !full || in_data == '0);
     end

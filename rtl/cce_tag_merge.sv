@@ -23,15 +23,14 @@ module cce_tag_merge #(
   output logic                   stall_event,
   output logic                   empty
 );
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   logic [7:0] head_valid;
   logic [7:0] released;
@@ -105,7 +104,7 @@ module cce_tag_merge #(
       assign pipe_tag_ack[p] = ack;
 
       always_ff @(posedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && checking) begin
           assert (!(arrived && landing_held));
           assert (!(last_count == 5'd31 && last_accepted[p]));
         end

@@ -80,7 +80,11 @@ package cce_tb_pkg;
 
   // Failure report
   // The run stops at the first failure, so its last line names the cause.
+  bit failed = 0;
+
   function automatic void fail(string message);
+    if (failed) return;
+    failed = 1;
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
     $finish;
   endfunction

@@ -5,10 +5,11 @@
 // ---------------------------------------------------------------------
 // Tiles on pipes 0 to 3 are raw and those on the other pipes are one- or
 // two-fragment tiles of one to three sectors, so every raw tile lands on the
-// same four pipes. The rate is taken from the tags over 512 tiles after 128,
-// while the input is still offered tiles without a gap.
+// same four pipes. The rate is taken from the tags over 512 tiles after 640,
+// by which time any queue that the input outruns is full, while the input is
+// still offered tiles without a gap.
 task automatic test_workload();
-  localparam int WARM = 128;
+  localparam int WARM = 640;
   localparam int WINDOW = 512;
   int      plan [$];
   int      total;
@@ -122,11 +123,12 @@ endtask
 // ---------------------------------------------------------------------
 // Raw tiles only
 // ---------------------------------------------------------------------
-// The queues are filled first with both channels blocked, so the input is
-// limited by credits from the start of the window.
-task automatic test_allraw();
-  localparam int SKIP = 40;
-  localparam int WINDOW = 400;
+// The merge settles to a rate that depends on how the stream started, so the
+// rate is taken twice: from an empty block with every output ready, and
+// after both sector channels were held until the input stalled. Each window
+// opens well after the input first stalls on credits, once the number of
+// tiles inside has settled, and both ends of the block are measured.
+task automatic allraw_window(string name, int skip, int window, output real input_rate, output real output_rate);
   longint  base;
   longint  start_cycle;
   longint  end_cycle;
@@ -134,41 +136,56 @@ task automatic test_allraw();
   longint  end_accepted;
   realtime start_time;
   realtime end_time;
-  real     input_rate;
-  real     output_rate;
-  real     expected;
+  base = u_sb.tiles_done;
+  wait_tags(base + skip, start_cycle, start_time);
+  start_accepted = tiles_accepted;
+  wait_tags(base + skip + window, end_cycle, end_time);
+  end_accepted = tiles_accepted;
+  output_rate = real'(window) * 32.0 / real'(end_cycle - start_cycle);
+  input_rate  = real'(end_accepted - start_accepted) * 32.0 / real'(end_cycle - start_cycle);
+  $display("allraw %s: %0.3f tiles per 32 cycles out, %0.3f in, %0d tiles inside at the window start and %0d at its end",
+           name, output_rate, input_rate, start_accepted - (base + skip), end_accepted - (base + skip + window));
+endtask
 
+task automatic test_allraw();
+  real expected;
+  real rate [4];
+  real worst;
+
+  set_ready(100, 100, 100);
   sender_stop = 0;
-  set_ready(0, 0, 100);
-  boundary_stall = 0;
   sender_done = 0;
+  boundary_stall = 0;
   fork
     begin
       while (!sender_stop) send_tile(pick(raw_tiles));
       sender_done = 1;
     end
   join_none
+
+  // From an empty block
+  while (!boundary_stall) @(posedge clk);
+  allraw_window("from empty", 1500, 800, rate[0], rate[1]);
+
+  // After the channels were held
+  set_ready(0, 0, 100);
+  boundary_stall = 0;
   while (!boundary_stall) @(posedge clk);
   repeat (50) @(posedge clk);
   set_ready(100, 100, 100);
-
-  base = u_sb.tiles_done;
-  wait_tags(base + SKIP, start_cycle, start_time);
-  start_accepted = tiles_accepted;
-  wait_tags(base + SKIP + WINDOW, end_cycle, end_time);
-  end_accepted = tiles_accepted;
+  allraw_window("after a hold", 3000, 800, rate[2], rate[3]);
   sender_stop = 1;
   while (!sender_done) @(posedge clk);
 
-  expected    = 64.0 / 9.0;
-  output_rate = real'(WINDOW) * 32.0 / real'(end_cycle - start_cycle);
-  input_rate  = real'(end_accepted - start_accepted) * 32.0 / real'(end_cycle - start_cycle);
-  $display("FIGURE allraw_tiles_per_32_cycles %s", fixed2(output_rate));
-  $display("FIGURE allraw_input_tiles_per_32_cycles %s", fixed2(input_rate));
-  if (output_rate < expected * 0.97 || output_rate > expected * 1.03)
-    fail($sformatf("raw tiles leave at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", output_rate, expected));
-  if (input_rate < expected * 0.97 || input_rate > expected * 1.03)
-    fail($sformatf("raw tiles enter at %0.3f tiles per 32 cycles, expected %0.3f within 3%%", input_rate, expected));
+  expected = 64.0 / 9.0;
+  worst = rate[0];
+  foreach (rate[i]) if (rate[i] < worst) worst = rate[i];
+  $display("FIGURE allraw_tiles_per_32_cycles %s", fixed2(worst));
+  foreach (rate[i])
+    if (rate[i] < expected * 0.97 || rate[i] > expected * 1.03)
+      fail($sformatf("raw tiles %s at %0.3f tiles per 32 cycles %s, expected %0.3f within 3%%",
+                     i % 2 == 0 ? "enter" : "leave", rate[i], i < 2 ? "from an empty block" : "after a hold on both channels",
+                     expected));
 endtask
 
 // ---------------------------------------------------------------------
