@@ -15,6 +15,7 @@
     "rtl/cce_sector_out.sv",
     "rtl/cce_pipe.sv",
     "rtl/cce_dist.sv",
+    "rtl/cce_merge_landing.sv",
     "rtl/cce_merge_column.sv",
     "rtl/cce_merge.sv",
     "rtl/cce_tag_merge.sv",

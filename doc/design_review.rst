@@ -6,6 +6,8 @@ given only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they could show.
 A second review of the same plan added cases 9 to 12. The specification that followed, with the
 change of case 13, was reviewed in the same way, which gave cases 14 to 20.
+Case 21 came from the first placement of the top, and cases 22 and 23 from the throughput and
+all-raw runs.
 Every fix below is in the specification, and no requirement was eased.
 
 .. list-table::
@@ -169,3 +171,23 @@ Every fix below is in the specification, and no requirement was eased.
        gains one cycle (23), and a first sector may take the other channel when its own is busy,
        so a waiting tile does not block its column.
      - top placement in runs/, ``test=latency``, ``test=allraw``, ``test=channels``
+   * - 22
+     - With six pipes the throughput workload sends a raw tile to each of four pipes every 24
+       cycles, and a raw tile occupies a pipe about 25 cycles. Measured while the queues were
+       still filling, the input rate read 8.00 tiles per 32 cycles, but once they are full the
+       block sustains 7.60.
+     - moderate
+     - None in the design. Six pipes are specified to sustain six tiles per 32 cycles, which
+       holds with margin. The run now measures after 640 tiles, and the shortfall against the
+       eight-pipe rate is listed as an open item.
+     - ``test=workload`` (``FIGURE tiles_per_32_cycles``)
+   * - 23
+     - With two sector credits and a credit loop of five cycles (case 18), a pipe sends 0.4
+       sectors a cycle. All-raw traffic after a hold on both channels then entered at 6.84 tiles
+       per 32 cycles, 3.7% short of 64 / 9.
+     - moderate
+     - Three sector credits per pipe into a three-entry buffer under the column (a landing and
+       two overflow registers), so a pipe sends three sectors every five cycles. All-raw traffic
+       then runs at 6.96 to 7.00 tiles per 32 cycles, so the credit loop was the limit. The
+       workload rate stays at 7.60 (case 22).
+     - ``test=allraw``

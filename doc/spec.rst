@@ -277,9 +277,10 @@ Sector output (``cce_sector_out``)
   When the buffer holds 64 sectors or the FIFO 16 tiles, the packer and pass two stall.
   It sends sectors in order, each as a one-cycle ``sec_valid`` pulse with its ID, index and last
   flag, while it holds a sector credit.
-  It starts with two credits and regains one with each ``sec_credit`` pulse.
-  The credit loop through the top takes four or five cycles, so a pipe sends at least two sectors
-  every five cycles, a raw tile in 23 cycles.
+  It starts with three credits and regains one with each ``sec_credit`` pulse.
+  The credit loop through the top takes five cycles (buffer read, output register, landing
+  register at the top, credit register, credit input register), so a pipe sends three sectors
+  every five cycles, a raw tile in 15 cycles.
   Once a tile's last sector has been sent, its tag is sent as a one-cycle ``tag_valid`` pulse
   while the pipe holds a tag credit. It starts with two and regains one with each ``tag_ack``
   pulse.
@@ -316,8 +317,8 @@ port               dir    width   meaning
 Sector and tag merge (``cce_merge``, ``cce_tag_merge``)
 --------------------------------------------------------
 
-Each pipe's sectors enter a two-entry buffer under its column at the top, and each entry that
-leaves returns a sector credit.
+Each pipe's sectors enter a three-entry buffer under its column at the top (a landing register
+and two overflow registers), and each entry that leaves returns a sector credit.
 Each column (pipes ``2k`` and ``2k+1``) has a column stage, a two-entry buffer filled from the
 column's two pipe buffers, one sector a cycle, by round robin with sectors of a tile in progress
 first.
@@ -525,7 +526,8 @@ A pipe needs at most 32 cycles per tile in each of its stages, so the block sust
 tiles every 32 cycles when the sector channels keep up.
 Most tiles take a pipe fewer cycles (a raw tile about 25, a coded one about 19), so with six pipes
 the input can still run near its own limit of one tile every 4 cycles.
-The throughput run measures the rate.
+In the throughput run, where every raw tile goes to the same four of the six pipes, those pipes
+set the rate, and the block sustains 7.6 tiles per 32 cycles.
 The two channels carry 64 sectors in 32 cycles, so traffic that averages 8 sectors a tile or
 fewer runs at the full rate, however the raw tiles fall among the pipes.
 A stream of only raw tiles (9 sectors) runs at 64 / 9 = 7.1 tiles per 32 cycles, and the input

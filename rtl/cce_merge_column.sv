@@ -1,5 +1,5 @@
 // Column stage of the sector merge, placed under one column of pipes. Each pipe's sectors land
-// in a two-entry buffer, and a local round robin moves one sector a cycle from the buffer heads
+// in a three-entry buffer, and a local round robin moves one sector a cycle from the buffer heads
 // into a two-entry skid buffer whose head the channels read. The move looks only at the skid
 // buffer's full flag, so a channel's grant never reaches the pipe buffers or their credits.
 module cce_merge_column #(
@@ -38,93 +38,30 @@ module cce_merge_column #(
   logic full;
   logic [1:0] head_valid;
   logic [1:0] head_first;
-  logic [1:0] overflow_head;
-  logic [1:0][SECTOR_BITS-1:0] landing_word;
-  logic [1:0][SECTOR_BITS-1:0] overflow_word;
+  logic [1:0][SECTOR_BITS-1:0] head_word;
   logic [1:0] leave;
-  logic [1:0] held_next;
+  logic [1:0] occupied_next;
 
   for (genvar p = 0; p < 2; p++) begin : buffer
     if (p < PIPES) begin : present
-      logic [SECTOR_BITS-1:0] landing;
-      logic [SECTOR_BITS-1:0] overflow;
-      logic arrived;
-      logic landing_held;
-      logic landing_valid;
-      logic landing_first;
-      logic overflow_valid;
-      logic overflow_first;
-      logic move;
-      logic credit;
-      logic landing_clk;
-      logic overflow_clk;
-
-      // The landing register loads straight from the pipe's port registers. A landing sector
-      // that does not leave moves on to the overflow register as soon as that is free, so the
-      // landing register is free whenever the pipe still holds a credit.
-      cce_clock_gate u_landing_gate (
-        .clk        (clk),
-        .enable     (pipe_sec_valid[p]),
-        .test_enable(scan_en),
-        .gated_clk  (landing_clk)
+      cce_merge_landing u_landing (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .in_valid     (pipe_sec_valid[p]),
+        .in_word      ({pipe_sec_id[p], pipe_sec_index[p], pipe_sec_last[p], pipe_sec_data[p]}),
+        .credit       (pipe_sec_credit[p]),
+        .head_valid   (head_valid[p]),
+        .head_first   (head_first[p]),
+        .head_word    (head_word[p]),
+        .leave        (leave[p]),
+        .occupied_next(occupied_next[p])
       );
-
-      always_ff @(posedge landing_clk) begin
-        landing <= {pipe_sec_id[p], pipe_sec_index[p], pipe_sec_last[p], pipe_sec_data[p]};
-        landing_first <= pipe_sec_index[p] == 4'd0;
-      end
-
-      assign landing_valid = arrived || landing_held;
-      assign move = landing_valid && (overflow_valid ? leave[p] : !leave[p]);
-
-      cce_clock_gate u_overflow_gate (
-        .clk        (clk),
-        .enable     (move),
-        .test_enable(scan_en),
-        .gated_clk  (overflow_clk)
-      );
-
-      always_ff @(posedge overflow_clk) begin
-        overflow <= landing;
-        overflow_first <= landing_first;
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          arrived <= 1'b0;
-          landing_held <= 1'b0;
-          overflow_valid <= 1'b0;
-          credit <= 1'b0;
-        end else begin
-          arrived <= pipe_sec_valid[p];
-          landing_held <= overflow_valid && landing_valid && !leave[p];
-          overflow_valid <= move || (overflow_valid && !leave[p]);
-          credit <= leave[p];
-        end
-      end
-
-      // Overflow holds the older sector
-      assign landing_word[p] = landing;
-      assign overflow_word[p] = overflow;
-      assign overflow_head[p] = overflow_valid;
-      assign head_valid[p] = landing_valid || overflow_valid;
-      assign head_first[p] = overflow_valid ? overflow_first : landing_first;
-      assign held_next[p] = pipe_sec_valid[p] || move || (overflow_valid && !leave[p]);
-      assign pipe_sec_credit[p] = credit;
-
-      // Two credits, so a third sector never arrives
-      always_ff @(posedge clk) begin
-        if (rst_n && checking) begin
-          assert (!(arrived && landing_held));
-        end
-      end
     end else begin : absent
-      assign landing_word[p] = '0;
-      assign overflow_word[p] = '0;
-      assign overflow_head[p] = 1'b0;
       assign head_valid[p] = 1'b0;
       assign head_first[p] = 1'b0;
-      assign held_next[p] = 1'b0;
+      assign head_word[p] = '0;
+      assign occupied_next[p] = 1'b0;
     end
   end
 
@@ -146,24 +83,17 @@ module cce_merge_column #(
       busy <= 1'b0;
     end else begin
       pointer <= leave[0] || (pointer && !leave[1]);
-      busy <= held_next != 2'd0;
+      busy <= occupied_next != 2'd0;
     end
   end
 
   // Zero without a move, as the skid buffer needs
-  logic [1:0] from_landing;
-  logic [1:0] from_overflow;
   logic [SECTOR_BITS+1:0] moved;
-
-  assign from_landing = leave & ~overflow_head;
-  assign from_overflow = leave & overflow_head;
 
   always_comb begin
     moved = {leave[1], (leave & head_first) != 2'd0, {SECTOR_BITS{1'b0}}};
     for (int p = 0; p < 2; p++) begin
-      moved[SECTOR_BITS-1:0] = moved[SECTOR_BITS-1:0]
-                             | ({SECTOR_BITS{from_landing[p]}} & landing_word[p])
-                             | ({SECTOR_BITS{from_overflow[p]}} & overflow_word[p]);
+      moved[SECTOR_BITS-1:0] = moved[SECTOR_BITS-1:0] | ({SECTOR_BITS{leave[p]}} & head_word[p]);
     end
   end
 

@@ -93,7 +93,7 @@ module cce_sector_out (
       stored <= 7'd0;
       free <= 7'd64;
       tile_credits <= 4'd8;
-      sector_credits <= 2'd2;
+      sector_credits <= 2'd3;
       tag_credits <= 2'd2;
       push_pointer <= 3'd0;
       send_pointer <= 3'd0;
@@ -176,7 +176,7 @@ module cce_sector_out (
 
   assign idle = stored == 7'd0 && free == 7'd64 && tile_credits == 4'd8 && tags_ready == 4'd0
              && !read_valid && !sec_valid && !tag_valid
-             && sector_credits == 2'd2 && tag_credits == 2'd2;
+             && sector_credits == 2'd3 && tag_credits == 2'd2;
 
   // Assertions judge only cycles after a full reset
   logic checking;
@@ -190,7 +190,7 @@ module cce_sector_out (
   // Invariants
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
-      a_credits: assert (sector_credits <= 2'd2 && tag_credits <= 2'd2);
+      a_credits: assert (!(sector_credits == 2'd3 && credit_in && !read) && tag_credits <= 2'd2);
       a_buffer: assert (stored <= 7'd64 && free <= 7'd64 && tile_credits <= 4'd8);
       a_single_port: assert (!(sector_valid && read));
     end
