@@ -46,4 +46,5 @@ Pipe: shift mode at placement                                               scan
 Top: six pipes, column stage in the merge, scan heads and transition limit  chains start and end at the east edge,
                                                                             transition limit at the top, output ports
                                                                             buffered, area mapping at the top too
+Sector credits and the sustained rate (``sector_credits.rst``)             three sector credits per pipe
 ==========================================================================  ==========================================
