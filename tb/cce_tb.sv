@@ -222,65 +222,6 @@ module cce_tb;
     since_rise = 0;
   end
 
-  // Times that never meet a clock edge: 2 ps modulo 4 ps
-  function automatic realtime off_edge(realtime t);
-    longint ps;
-    ps = longint'(t * 1000.0);
-    while (ps % 4 != 2) ps++;
-    return real'(ps) / 1000.0;
-  endfunction
-
-  // Clock edge times
-  function automatic realtime clk_edge_after(realtime t, int n);
-    real first;
-    first = $floor(t / clk_period - 0.5) + 1.0;
-    return (first + real'(n - 1) + 0.5) * clk_period;
-  endfunction
-
-  function automatic realtime hclk_edge_at_or_after(realtime t);
-    real m;
-    m = $ceil((t - hclk_offset - HCLK_PERIOD / 2.0) / HCLK_PERIOD);
-    return hclk_offset + HCLK_PERIOD / 2.0 + m * HCLK_PERIOD;
-  endfunction
-
-  // Time since the last clk rising edge, in ps
-  function automatic longint clk_phase_ps();
-    realtime now;
-    longint  period_ps;
-    now = $realtime;
-    period_ps = longint'(clk_period * 1000.0);
-    return (longint'(now * 1000.0) + period_ps / 2) % period_ps;
-  endfunction
-
-  task automatic wait_until(realtime t);
-    if (t > $realtime) #(t - $realtime);
-  endtask
-
-  // Core reset of the given length in clk cycles, starting at a random point of a cycle
-  task automatic core_reset(int cycles_low);
-    realtime start;
-    start = off_edge($realtime + clk_period * real'(random_range(5, 95)) / 100.0);
-    wait_until(start);
-    rst_n = 0;
-    #(clk_period * real'(cycles_low));
-    rst_n = 1;
-  endtask
-
-  task automatic core_reset_at(realtime start, int cycles_low);
-    reset_busy = 1;
-    wait_until(off_edge(start));
-    rst_n = 0;
-    #(clk_period * real'(cycles_low));
-    rst_n = 1;
-    reset_busy = 0;
-  endtask
-
-  task automatic wait_core_ready();
-    while (!rst_n || since_rise < 8) @(posedge clk);
-    // the hclk side's view of the reset trails by up to three hclk cycles
-    repeat (4) @(posedge hclk);
-  endtask
-
   // ---------------------------------------------------------------------
   // Beat driver and distributor model
   // ---------------------------------------------------------------------
@@ -317,49 +258,6 @@ module cce_tb;
   bit     boundary_stall = 0;
   int     boundary_stall_pipe = -1;
   int     boundary_stall_outstanding = 0;
-
-  task automatic allocate_id(output int id);
-    id = u_sb.find_free_id(next_id);
-    while (id < 0) begin
-      @(posedge clk);
-      id = u_sb.find_free_id(next_id);
-    end
-    u_sb.claim_id(id);
-    next_id = (id + 1) % 256;
-  endtask
-
-  task automatic push_beat(beat_t b);
-    beat_queue.push_back(b);
-    while (beat_queue.size() > 8) @(posedge clk);
-  endtask
-
-  task automatic send_tile(int tile, int gap_percent = 0, int max_gap = 1, int beats = 4, int fixed_id = -1);
-    int id;
-    if (fixed_id >= 0) id = fixed_id;
-    else allocate_id(id);
-    for (int b = 0; b < beats; b++) begin
-      beat_t x;
-      x.first = (b == 0);
-      x.id    = 8'(id);
-      x.data  = tile_mem[4*tile + b];
-      x.tile  = tile;
-      x.beat  = b;
-      x.gap   = (gap_percent > 0 && chance(gap_percent)) ? random_range(1, max_gap) : 0;
-      push_beat(x);
-    end
-  endtask
-
-  // A beat not marked first, outside any tile
-  task automatic send_loose_beat();
-    beat_t x;
-    x.first = 0;
-    x.id    = 8'(random32());
-    x.data  = random_beat();
-    x.tile  = -1;
-    x.beat  = -1;
-    x.gap   = 0;
-    push_beat(x);
-  endtask
 
   function automatic bit first_pending(int id);
     if (have_current && current_beat.first && current_beat.id == id) return 1;
@@ -406,12 +304,6 @@ module cce_tb;
   int     ready_percent [3] = '{100, 100, 100};
   longint low_until [3] = '{0, 0, 0};
 
-  function automatic void set_ready(int sec0_percent, int sec1_percent, int tag_percent);
-    ready_percent[0] = sec0_percent;
-    ready_percent[1] = sec1_percent;
-    ready_percent[2] = tag_percent;
-  endfunction
-
   // ---------------------------------------------------------------------
   // Counter model
   // ---------------------------------------------------------------------
@@ -439,75 +331,6 @@ module cce_tb;
       for (int h = 0; h < HISTORY; h++) ev_history[i][h] = 0;
     end
   end
-
-  function automatic longint cycle_at(realtime t);
-    longint c;
-    c = longint'($floor(t / clk_period + 0.5));
-    if (c > cycle) c = cycle;
-    return c;
-  endfunction
-
-  function automatic longint ev_at(int i, longint c);
-    if (c >= cycle) return ev_total[i];
-    if (c < 0) return 0;
-    if (cycle - c >= HISTORY - 2) fail("bench: counter history too short for this transfer");
-    return ev_history[i][c % HISTORY];
-  endfunction
-
-  function automatic void counter_range(int i, realtime t_start, realtime t_end, output longint low, output longint high);
-    longint c0;
-    longint c1;
-    c0 = cycle_at(t_start);
-    c1 = cycle_at(t_end);
-    if (count_enable_model) begin
-      low  = ev_at(i, c0 - 8) - lo_base[i];
-      high = ev_at(i, c1) - hi_base[i];
-    end else begin
-      low  = frozen_lo[i] - lo_base[i];
-      high = frozen_hi[i] - hi_base[i];
-    end
-    if (low < 0) low = 0;
-  endfunction
-
-  function automatic void clear_counter_model(int i, realtime t_start, realtime t_end);
-    longint c0;
-    longint c1;
-    c0 = cycle_at(t_start);
-    c1 = cycle_at(t_end);
-    if (count_enable_model) begin
-      hi_base[i] = ev_at(i, c0 - 8);
-      lo_base[i] = ev_at(i, c1);
-    end else begin
-      lo_base[i] = frozen_lo[i];
-      hi_base[i] = frozen_hi[i];
-    end
-  endfunction
-
-  // The value is known exactly, for example after a read with no event near it
-  function automatic void settle_counter_model(int i, longint value);
-    lo_base[i] = ev_total[i] - value;
-    hi_base[i] = ev_total[i] - value;
-    frozen_lo[i] = ev_total[i];
-    frozen_hi[i] = ev_total[i];
-  endfunction
-
-  function automatic void count_enable_change(bit enable, realtime t_start, realtime t_end);
-    longint c0;
-    longint c1;
-    c0 = cycle_at(t_start);
-    c1 = cycle_at(t_end);
-    if (enable == count_enable_model) return;
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (!enable) begin
-        frozen_lo[i] = ev_at(i, c0 - 8);
-        frozen_hi[i] = ev_at(i, c1);
-      end else begin
-        lo_base[i] += ev_at(i, c1) - frozen_lo[i];
-        if (ev_at(i, c0 - 8) > frozen_hi[i]) hi_base[i] += ev_at(i, c0 - 8) - frozen_hi[i];
-      end
-    end
-    count_enable_model = enable;
-  endfunction
 
   // ---------------------------------------------------------------------
   // Cycle monitor
@@ -640,317 +463,507 @@ module cce_tb;
   endfunction
 
   // ---------------------------------------------------------------------
-  // AHB checks
+  // Procedures
   // ---------------------------------------------------------------------
-  // Response rules of the AHB table, with the reset windows widened by the
-  // synchronizer's extra edge and the hclk side's two or three cycles.
-  function automatic void judge(int index, output bit may_error, output bit must_error);
-    ahb_xfer_t x;
-    realtime   perform_min;
-    realtime   perform_max;
-    bit        bad_format;
-    x = u_ahb.log_entry[index];
-    bad_format  = x.size != HSIZE_WORD || x.addr[1:0] != 2'b00;
-    perform_min = x.t_accept + clk_period;
-    perform_max = x.t_accept + 3.0 * HCLK_PERIOD + 4.0 * clk_period;
-    if (x.t_end < perform_max) perform_max = x.t_end;
-    may_error  = bad_format;
-    must_error = bad_format;
-    for (int r = 0; r < resets; r++) begin
-      realtime f1;
-      realtime f2;
-      realtime f5;
-      realtime r2;
-      realtime r5;
-      f1 = fall_edge[r][1] == NEVER ? reset_fall[r] + clk_period : fall_edge[r][1];
-      f2 = fall_edge[r][2] == NEVER ? reset_fall[r] + 2.0 * clk_period : fall_edge[r][2];
-      f5 = fall_edge[r][5] == NEVER ? reset_fall[r] + 5.0 * clk_period : fall_edge[r][5];
-      r2 = rise_edge[r][2];
-      r5 = rise_edge[r][5];
-      if (r == 0) begin
-        f1 = -1.0;
-        f2 = -1.0;
-        f5 = -1.0;
-      end
-      if (x.t_accept > f5 + 3.0 * HCLK_PERIOD && x.t_accept < r2 + HCLK_PERIOD) must_error = 1;
-      if (x.t_accept > f1 + 2.0 * HCLK_PERIOD - 0.05 && x.t_accept < r5 + 3.0 * HCLK_PERIOD + 0.05) may_error = 1;
-      if (perform_min >= f5 && perform_max <= r2) must_error = 1;
-      if (perform_max >= f1 && perform_min <= r5) may_error = 1;
-    end
-  endfunction
+  // The tests and the tasks and functions they call are static methods of
+  // this class because Verilator builds a class method once, whereas it
+  // inlines a module's task at every call site.
+  class steps;
 
-  function automatic bit reset_near(realtime t_start, realtime t_end);
-    for (int r = 0; r < resets; r++) begin
-      realtime lo;
-      realtime hi;
-      lo = reset_fall[r] - 2.0 * HCLK_PERIOD;
-      hi = reset_rise[r] == NEVER ? NEVER : reset_rise[r] + 10.0 * clk_period + 4.0 * HCLK_PERIOD;
-      if (t_end >= lo && t_start <= hi) return 1;
-    end
-    return 0;
-  endfunction
+    // Times that never meet a clock edge: 2 ps modulo 4 ps
+    static function realtime off_edge(realtime t);
+      longint ps;
+      ps = longint'(t * 1000.0);
+      while (ps % 4 != 2) ps++;
+      return real'(ps) / 1000.0;
+    endfunction
 
-  function automatic void check_status(logic [31:0] value, realtime t_start, realtime t_end);
-    longint c0;
-    bit     block_busy;
-    bit     block_idle;
-    if (value[19:16] != 4'(pipes))
-      fail($sformatf("STATUS reads PIPES = %0d, first read as %0d", value[19:16], pipes));
-    for (int p = pipes; p < 8; p++)
-      if (value[8 + p]) fail($sformatf("STATUS shows absent pipe %0d idle (0x%08h)", p, value));
-    if (reset_near(t_start, t_end)) return;
-    c0 = cycle_at(t_start);
-    block_busy = 0;
-    block_idle = u_sb.outputs_quiet(c0) && last_beat_cycle < c0 - 40 && beat_queue.size() == 0 && !have_current;
-    for (int p = 0; p < pipes; p++) begin
-      if (u_sb.pipe_surely_busy(p, c0)) begin
-        block_busy = 1;
-        if (value[8 + p]) fail($sformatf("STATUS shows pipe %0d idle while it holds a tile (0x%08h)", p, value));
+    // Clock edge times
+    static function realtime clk_edge_after(realtime t, int n);
+      real first;
+      first = $floor(t / clk_period - 0.5) + 1.0;
+      return (first + real'(n - 1) + 0.5) * clk_period;
+    endfunction
+
+    static function realtime hclk_edge_at_or_after(realtime t);
+      real m;
+      m = $ceil((t - hclk_offset - HCLK_PERIOD / 2.0) / HCLK_PERIOD);
+      return hclk_offset + HCLK_PERIOD / 2.0 + m * HCLK_PERIOD;
+    endfunction
+
+    // Time since the last clk rising edge, in ps
+    static function longint clk_phase_ps();
+      realtime now;
+      longint  period_ps;
+      now = $realtime;
+      period_ps = longint'(clk_period * 1000.0);
+      return (longint'(now * 1000.0) + period_ps / 2) % period_ps;
+    endfunction
+
+    static task wait_until(realtime t);
+      if (t > $realtime) #(t - $realtime);
+    endtask
+
+    // Core reset of the given length in clk cycles, starting at a random point of a cycle
+    static task core_reset(int cycles_low);
+      realtime start;
+      start = off_edge($realtime + clk_period * real'(random_range(5, 95)) / 100.0);
+      wait_until(start);
+      rst_n = 0;
+      #(clk_period * real'(cycles_low));
+      rst_n = 1;
+    endtask
+
+    static task core_reset_at(realtime start, int cycles_low);
+      reset_busy = 1;
+      wait_until(off_edge(start));
+      rst_n = 0;
+      #(clk_period * real'(cycles_low));
+      rst_n = 1;
+      reset_busy = 0;
+    endtask
+
+    static task wait_core_ready();
+      while (!rst_n || since_rise < 8) @(posedge clk);
+      // the hclk side's view of the reset trails by up to three hclk cycles
+      repeat (4) @(posedge hclk);
+    endtask
+
+    // Beats
+    static task allocate_id(output int id);
+      id = u_sb.find_free_id(next_id);
+      while (id < 0) begin
+        @(posedge clk);
+        id = u_sb.find_free_id(next_id);
       end
-      if (u_sb.pipe_surely_idle(p, c0)) begin
-        if (!value[8 + p]) fail($sformatf("STATUS shows pipe %0d busy while it is empty (0x%08h)", p, value));
+      u_sb.claim_id(id);
+      next_id = (id + 1) % 256;
+    endtask
+
+    static task push_beat(beat_t b);
+      beat_queue.push_back(b);
+      while (beat_queue.size() > 8) @(posedge clk);
+    endtask
+
+    static task send_tile(int tile, int gap_percent = 0, int max_gap = 1, int beats = 4, int fixed_id = -1);
+      int id;
+      if (fixed_id >= 0) id = fixed_id;
+      else allocate_id(id);
+      for (int b = 0; b < beats; b++) begin
+        beat_t x;
+        x.first = (b == 0);
+        x.id    = 8'(id);
+        x.data  = tile_mem[4*tile + b];
+        x.tile  = tile;
+        x.beat  = b;
+        x.gap   = (gap_percent > 0 && chance(gap_percent)) ? random_range(1, max_gap) : 0;
+        push_beat(x);
+      end
+    endtask
+
+    // A beat not marked first, outside any tile
+    static task send_loose_beat();
+      beat_t x;
+      x.first = 0;
+      x.id    = 8'(random32());
+      x.data  = random_beat();
+      x.tile  = -1;
+      x.beat  = -1;
+      x.gap   = 0;
+      push_beat(x);
+    endtask
+
+    // Output ready
+    static function void set_ready(int sec0_percent, int sec1_percent, int tag_percent);
+      ready_percent[0] = sec0_percent;
+      ready_percent[1] = sec1_percent;
+      ready_percent[2] = tag_percent;
+    endfunction
+
+    // Counter model
+    static function longint cycle_at(realtime t);
+      longint c;
+      c = longint'($floor(t / clk_period + 0.5));
+      if (c > cycle) c = cycle;
+      return c;
+    endfunction
+
+    static function longint ev_at(int i, longint c);
+      if (c >= cycle) return ev_total[i];
+      if (c < 0) return 0;
+      if (cycle - c >= HISTORY - 2) fail("bench: counter history too short for this transfer");
+      return ev_history[i][c % HISTORY];
+    endfunction
+
+    static function void counter_range(int i, realtime t_start, realtime t_end, output longint low, output longint high);
+      longint c0;
+      longint c1;
+      c0 = cycle_at(t_start);
+      c1 = cycle_at(t_end);
+      if (count_enable_model) begin
+        low  = ev_at(i, c0 - 8) - lo_base[i];
+        high = ev_at(i, c1) - hi_base[i];
       end else begin
-        block_idle = 0;
+        low  = frozen_lo[i] - lo_base[i];
+        high = frozen_hi[i] - hi_base[i];
       end
-    end
-    if (block_busy && value[0]) fail($sformatf("STATUS shows the block idle while a pipe holds a tile (0x%08h)", value));
-    if (block_idle && !value[0]) fail($sformatf("STATUS shows the block busy while it is empty (0x%08h)", value));
-  endfunction
+      if (low < 0) low = 0;
+    endfunction
 
-  function automatic string transfer_times(ahb_xfer_t x);
-    string text;
-    text = $sformatf("address phase at %0.3f ns, response at %0.3f ns", x.t_accept, x.t_end);
-    if (resets > 1)
-      text = {text, $sformatf(", rst_n fell at %0.3f ns and rose at %0.3f ns", reset_fall[resets-1], reset_rise[resets-1])};
-    return text;
-  endfunction
-
-  // Judges one finished transfer and applies its effect to the models
-  function automatic void check_transfer(int index);
-    ahb_xfer_t x;
-    bit        may_error;
-    bit        must_error;
-    int        counter;
-    x = u_ahb.log_entry[index];
-    if (!x.done) fail("bench: transfer checked before it finished");
-    if (x.aborted || !x.sel || !(x.trans == HTRANS_NONSEQ || x.trans == HTRANS_SEQ)) return;
-    judge(index, may_error, must_error);
-    if (x.error && !may_error)
-      fail($sformatf("AHB %s of %s (size %0d) got ERROR outside any core reset (%s)", x.write ? "write" : "read",
-                     reg_name(x.addr), x.size, transfer_times(x)));
-    if (!x.error && must_error)
-      fail($sformatf("AHB %s of %s (size %0d, address 0x%03h) got OKAY, ERROR required (%s)", x.write ? "write" : "read",
-                     reg_name(x.addr), x.size, x.addr, transfer_times(x)));
-    if (x.error) return;
-
-    counter = -1;
-    if (x.addr >= REG_FRAMING_ERRORS && x.addr <= REG_OUTPUT_STALLS) counter = int'(x.addr - REG_FRAMING_ERRORS) / 4;
-
-    // A write answered OKAY was performed before any core reset that fell
-    // after its address phase, and that reset has cleared its effect.
-    if (x.write && resets > 1 && reset_fall[resets-1] > x.t_accept) return;
-
-    if (x.write) begin
-      if (x.addr == REG_CTRL) begin
-        ctrl_previous   = ctrl_value;
-        ctrl_value      = x.wdata[0];
-        ctrl_change_end = x.t_end;
-        count_enable_change(x.wdata[0], x.t_accept, x.t_end);
-      end else if (counter >= 0) begin
-        clear_counter_model(counter, x.t_accept, x.t_end);
+    static function void clear_counter_model(int i, realtime t_start, realtime t_end);
+      longint c0;
+      longint c1;
+      c0 = cycle_at(t_start);
+      c1 = cycle_at(t_end);
+      if (count_enable_model) begin
+        hi_base[i] = ev_at(i, c0 - 8);
+        lo_base[i] = ev_at(i, c1);
+      end else begin
+        lo_base[i] = frozen_lo[i];
+        hi_base[i] = frozen_hi[i];
       end
-      return;
-    end
+    endfunction
 
-    if (x.addr == REG_CTRL) begin
-      if (x.rdata[31:1] != 0) fail($sformatf("CTRL reads 0x%08h, bits 31 to 1 must read 0", x.rdata));
-      if (x.rdata[0] != ctrl_value && !(x.rdata[0] == ctrl_previous && x.t_accept < ctrl_change_end))
-        fail($sformatf("CTRL reads %0d, expected %0d (%s)", x.rdata[0], ctrl_value, transfer_times(x)));
-    end else if (x.addr == REG_STATUS) begin
-      check_status(x.rdata, x.t_accept, x.t_end);
-    end else if (counter >= 0) begin
-      longint low;
-      longint high;
-      if (reset_near(x.t_accept, x.t_end)) return;
-      counter_range(counter, x.t_accept, x.t_end, low, high);
-      if (longint'(x.rdata) < low || longint'(x.rdata) > high)
-        fail($sformatf("%s reads %0d, expected %0d%s", reg_name(x.addr), x.rdata, low,
-                       high == low ? "" : $sformatf(" to %0d", high)));
-    end else begin
-      if (x.rdata != 0) fail($sformatf("unmapped address 0x%03h reads 0x%08h", x.addr, x.rdata));
-    end
-  endfunction
+    // The value is known exactly, for example after a read with no event near it
+    static function void settle_counter_model(int i, longint value);
+      lo_base[i] = ev_total[i] - value;
+      hi_base[i] = ev_total[i] - value;
+      frozen_lo[i] = ev_total[i];
+      frozen_hi[i] = ev_total[i];
+    endfunction
 
-  task automatic ahb_wait(int index);
-    while (!u_ahb.log_entry[index].done) @(posedge hclk);
-  endtask
-
-  task automatic ahb_wait_all();
-    while (u_ahb.pending.size() > 0 || u_ahb.address_index >= 0 || u_ahb.data_index >= 0) @(posedge hclk);
-  endtask
-
-  // Fabric reset of the given length in hclk cycles, from the next edge
-  task automatic bus_reset(int cycles);
-    @(negedge hclk);
-    u_ahb.start_bus_reset(cycles);
-    while (u_ahb.reset_left > 0) @(posedge hclk);
-  endtask
-
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] value, output bit error);
-    int index;
-    index = u_ahb.push(u_ahb.word(0, addr, 0));
-    ahb_wait(index);
-    check_transfer(index);
-    value = u_ahb.log_entry[index].rdata;
-    error = u_ahb.log_entry[index].error;
-  endtask
-
-  task automatic reg_write(logic [11:0] addr, logic [31:0] value, output bit error);
-    int index;
-    index = u_ahb.push(u_ahb.word(1, addr, value));
-    ahb_wait(index);
-    check_transfer(index);
-    error = u_ahb.log_entry[index].error;
-  endtask
-
-  task automatic read_ok(logic [11:0] addr, output logic [31:0] value);
-    bit error;
-    reg_read(addr, value, error);
-    if (error) fail($sformatf("AHB read of %s got ERROR", reg_name(addr)));
-  endtask
-
-  task automatic write_ok(logic [11:0] addr, logic [31:0] value);
-    bit error;
-    reg_write(addr, value, error);
-    if (error) fail($sformatf("AHB write of %s got ERROR", reg_name(addr)));
-  endtask
-
-  task automatic check_registers();
-    logic [31:0] value;
-    read_ok(REG_CTRL, value);
-    read_ok(REG_STATUS, value);
-    for (int i = 0; i < COUNTERS; i++) read_ok(counter_addr(i), value);
-  endtask
-
-  // Pushes a transfer so that its address phase is sampled at the first
-  // hclk edge at or after the given time
-  task automatic push_at(ahb_xfer_t x, realtime t_accept, output int index);
-    @(negedge hclk);
-    while ($realtime + 1.5 * HCLK_PERIOD < t_accept) @(negedge hclk);
-    index = u_ahb.push(x);
-  endtask
-
-  // ---------------------------------------------------------------------
-  // Common steps
-  // ---------------------------------------------------------------------
-  // Cycle and time of the tag that brings the delivered count to the target
-  task automatic wait_tags(longint target, output longint at_cycle, output realtime at_time);
-    while (u_sb.tiles_done < target) @(posedge clk);
-    at_cycle = last_tag_cycle;
-    at_time  = last_tag_time;
-    if (u_sb.tiles_done != target) fail("bench: two tags counted in one cycle");
-  endtask
-
-  task automatic drain(int timeout_cycles = 20000);
-    longint start;
-    start = cycle;
-    while (beat_queue.size() > 0 || have_current || u_sb.outstanding() > 0) begin
-      @(posedge clk);
-      if (cycle - start > timeout_cycles)
-        fail($sformatf("tiles not delivered after %0d cycles; outstanding:%s", timeout_cycles, u_sb.summary()));
-    end
-  endtask
-
-  task automatic quiesce();
-    drain();
-    repeat (60) @(posedge clk);
-    u_sb.release_lost();
-    boundary_stall = 0;
-  endtask
-
-  task automatic power_up();
-    logic [31:0] value;
-    int          index;
-    u_ahb.start_bus_reset(8);
-    #(clk_period * 16.0 + 0.002);
-    rst_n = 1;
-    while (u_ahb.reset_left > 0) @(posedge hclk);
-    wait_core_ready();
-    index = u_ahb.push(u_ahb.word(0, REG_STATUS, 0));
-    ahb_wait(index);
-    value = u_ahb.log_entry[index].rdata;
-    if (u_ahb.log_entry[index].error) fail("AHB read of STATUS after power-up got ERROR");
-    pipes = int'(value[19:16]);
-    if (pipes < 6 || pipes > 8) fail($sformatf("STATUS reads PIPES = %0d (0x%08h), 6 to 8 expected", pipes, value));
-    check_transfer(index);
-    check_reset_values();
-  endtask
-
-  task automatic check_reset_values();
-    logic [31:0] value;
-    read_ok(REG_CTRL, value);
-    if (value != 32'h1) fail($sformatf("CTRL reads 0x%08h after reset, expected 0x00000001", value));
-    for (int i = 0; i < COUNTERS; i++) begin
-      read_ok(counter_addr(i), value);
-    end
-  endtask
-
-  function automatic int pick(int list [$]);
-    return list[random_range(0, list.size() - 1)];
-  endfunction
-
-  function automatic int pick_any();
-    return random_range(0, CASE_TILES - 1);
-  endfunction
-
-  task automatic send_random_tiles(int count, int gap_percent, int max_gap);
-    for (int i = 0; i < count; i++) send_tile(pick_any(), gap_percent, max_gap);
-  endtask
-
-  function automatic string fixed2(real value);
-    return $sformatf("%0.2f", $floor(value * 100.0) / 100.0);
-  endfunction
-
-  // With every sector channel blocked from an empty block, the input must take
-  // at least 16 tiles for each pipe before it stalls at a tile boundary.
-  task automatic credit_check(bit with_cuts);
-    int cut_ids [4];
-    quiesce();
-    // Cut tiles take their IDs from four that no whole tile uses meanwhile
-    for (int i = 0; i < 4; i++) allocate_id(cut_ids[i]);
-    set_ready(0, 0, 100);
-    boundary_stall = 0;
-    sender_sent = 0;
-    sender_stop = 0;
-    sender_done = 0;
-    fork
-      begin
-        while (!sender_stop && sender_sent < 240) begin
-          if (with_cuts) send_tile(pick(raw_tiles), 0, 1, random_range(1, 3), cut_ids[sender_sent % 4]);
-          send_tile(pick(raw_tiles));
-          sender_sent++;
+    static function void count_enable_change(bit enable, realtime t_start, realtime t_end);
+      longint c0;
+      longint c1;
+      c0 = cycle_at(t_start);
+      c1 = cycle_at(t_end);
+      if (enable == count_enable_model) return;
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (!enable) begin
+          frozen_lo[i] = ev_at(i, c0 - 8);
+          frozen_hi[i] = ev_at(i, c1);
+        end else begin
+          lo_base[i] += ev_at(i, c1) - frozen_lo[i];
+          if (ev_at(i, c0 - 8) > frozen_hi[i]) hi_base[i] += ev_at(i, c0 - 8) - frozen_hi[i];
         end
-        sender_done = 1;
       end
-    join_none
-    while (!boundary_stall && !(sender_done && beat_queue.size() == 0 && !have_current)) @(posedge clk);
-    sender_stop = 1;
-    if (!boundary_stall) fail($sformatf("input never stalled with both sector channels blocked (%0d tiles taken)", sender_sent));
-    if (boundary_stall_outstanding < 16)
-      fail($sformatf("input stalled for pipe %0d holding only %0d tiles, it has 16 credits",
-                     boundary_stall_pipe, boundary_stall_outstanding));
-    repeat (100) @(posedge clk);
-    set_ready(100, 100, 100);
-    while (!sender_done) @(posedge clk);
-    drain();
-    for (int i = 0; i < 4; i++) u_sb.lose_id(cut_ids[i]);
-    quiesce();
-  endtask
+      count_enable_model = enable;
+    endfunction
 
-  // ---------------------------------------------------------------------
-  // Tests
-  // ---------------------------------------------------------------------
-  `include "cce_tb_tests.svh"
+    // ---------------------------------------------------------------------
+    // AHB checks
+    // ---------------------------------------------------------------------
+    // Response rules of the AHB table, with the reset windows widened by the
+    // synchronizer's extra edge and the hclk side's two or three cycles.
+    static function void judge(int index, output bit may_error, output bit must_error);
+      ahb_xfer_t x;
+      realtime   perform_min;
+      realtime   perform_max;
+      bit        bad_format;
+      x = u_ahb.log_entry[index];
+      bad_format  = x.size != HSIZE_WORD || x.addr[1:0] != 2'b00;
+      perform_min = x.t_accept + clk_period;
+      perform_max = x.t_accept + 3.0 * HCLK_PERIOD + 4.0 * clk_period;
+      if (x.t_end < perform_max) perform_max = x.t_end;
+      may_error  = bad_format;
+      must_error = bad_format;
+      for (int r = 0; r < resets; r++) begin
+        realtime f1;
+        realtime f2;
+        realtime f5;
+        realtime r2;
+        realtime r5;
+        f1 = fall_edge[r][1] == NEVER ? reset_fall[r] + clk_period : fall_edge[r][1];
+        f2 = fall_edge[r][2] == NEVER ? reset_fall[r] + 2.0 * clk_period : fall_edge[r][2];
+        f5 = fall_edge[r][5] == NEVER ? reset_fall[r] + 5.0 * clk_period : fall_edge[r][5];
+        r2 = rise_edge[r][2];
+        r5 = rise_edge[r][5];
+        if (r == 0) begin
+          f1 = -1.0;
+          f2 = -1.0;
+          f5 = -1.0;
+        end
+        if (x.t_accept > f5 + 3.0 * HCLK_PERIOD && x.t_accept < r2 + HCLK_PERIOD) must_error = 1;
+        if (x.t_accept > f1 + 2.0 * HCLK_PERIOD - 0.05 && x.t_accept < r5 + 3.0 * HCLK_PERIOD + 0.05) may_error = 1;
+        if (perform_min >= f5 && perform_max <= r2) must_error = 1;
+        if (perform_max >= f1 && perform_min <= r5) may_error = 1;
+      end
+    endfunction
+
+    static function bit reset_near(realtime t_start, realtime t_end);
+      for (int r = 0; r < resets; r++) begin
+        realtime lo;
+        realtime hi;
+        lo = reset_fall[r] - 2.0 * HCLK_PERIOD;
+        hi = reset_rise[r] == NEVER ? NEVER : reset_rise[r] + 10.0 * clk_period + 4.0 * HCLK_PERIOD;
+        if (t_end >= lo && t_start <= hi) return 1;
+      end
+      return 0;
+    endfunction
+
+    static function void check_status(logic [31:0] value, realtime t_start, realtime t_end);
+      longint c0;
+      bit     block_busy;
+      bit     block_idle;
+      if (value[19:16] != 4'(pipes))
+        fail($sformatf("STATUS reads PIPES = %0d, first read as %0d", value[19:16], pipes));
+      for (int p = pipes; p < 8; p++)
+        if (value[8 + p]) fail($sformatf("STATUS shows absent pipe %0d idle (0x%08h)", p, value));
+      if (reset_near(t_start, t_end)) return;
+      c0 = cycle_at(t_start);
+      block_busy = 0;
+      block_idle = u_sb.outputs_quiet(c0) && last_beat_cycle < c0 - 40 && beat_queue.size() == 0 && !have_current;
+      for (int p = 0; p < pipes; p++) begin
+        if (u_sb.pipe_surely_busy(p, c0)) begin
+          block_busy = 1;
+          if (value[8 + p]) fail($sformatf("STATUS shows pipe %0d idle while it holds a tile (0x%08h)", p, value));
+        end
+        if (u_sb.pipe_surely_idle(p, c0)) begin
+          if (!value[8 + p]) fail($sformatf("STATUS shows pipe %0d busy while it is empty (0x%08h)", p, value));
+        end else begin
+          block_idle = 0;
+        end
+      end
+      if (block_busy && value[0]) fail($sformatf("STATUS shows the block idle while a pipe holds a tile (0x%08h)", value));
+      if (block_idle && !value[0]) fail($sformatf("STATUS shows the block busy while it is empty (0x%08h)", value));
+    endfunction
+
+    static function string transfer_times(ahb_xfer_t x);
+      string text;
+      text = $sformatf("address phase at %0.3f ns, response at %0.3f ns", x.t_accept, x.t_end);
+      if (resets > 1)
+        text = {text, $sformatf(", rst_n fell at %0.3f ns and rose at %0.3f ns", reset_fall[resets-1], reset_rise[resets-1])};
+      return text;
+    endfunction
+
+    // Judges one finished transfer and applies its effect to the models
+    static function void check_transfer(int index);
+      ahb_xfer_t x;
+      bit        may_error;
+      bit        must_error;
+      int        counter;
+      x = u_ahb.log_entry[index];
+      if (!x.done) fail("bench: transfer checked before it finished");
+      if (x.aborted || !x.sel || !(x.trans == HTRANS_NONSEQ || x.trans == HTRANS_SEQ)) return;
+      judge(index, may_error, must_error);
+      if (x.error && !may_error)
+        fail($sformatf("AHB %s of %s (size %0d) got ERROR outside any core reset (%s)", x.write ? "write" : "read",
+                       reg_name(x.addr), x.size, transfer_times(x)));
+      if (!x.error && must_error)
+        fail($sformatf("AHB %s of %s (size %0d, address 0x%03h) got OKAY, ERROR required (%s)", x.write ? "write" : "read",
+                       reg_name(x.addr), x.size, x.addr, transfer_times(x)));
+      if (x.error) return;
+
+      counter = -1;
+      if (x.addr >= REG_FRAMING_ERRORS && x.addr <= REG_OUTPUT_STALLS) counter = int'(x.addr - REG_FRAMING_ERRORS) / 4;
+
+      // A write answered OKAY was performed before any core reset that fell
+      // after its address phase, and that reset has cleared its effect.
+      if (x.write && resets > 1 && reset_fall[resets-1] > x.t_accept) return;
+
+      if (x.write) begin
+        if (x.addr == REG_CTRL) begin
+          ctrl_previous   = ctrl_value;
+          ctrl_value      = x.wdata[0];
+          ctrl_change_end = x.t_end;
+          count_enable_change(x.wdata[0], x.t_accept, x.t_end);
+        end else if (counter >= 0) begin
+          clear_counter_model(counter, x.t_accept, x.t_end);
+        end
+        return;
+      end
+
+      if (x.addr == REG_CTRL) begin
+        if (x.rdata[31:1] != 0) fail($sformatf("CTRL reads 0x%08h, bits 31 to 1 must read 0", x.rdata));
+        if (x.rdata[0] != ctrl_value && !(x.rdata[0] == ctrl_previous && x.t_accept < ctrl_change_end))
+          fail($sformatf("CTRL reads %0d, expected %0d (%s)", x.rdata[0], ctrl_value, transfer_times(x)));
+      end else if (x.addr == REG_STATUS) begin
+        check_status(x.rdata, x.t_accept, x.t_end);
+      end else if (counter >= 0) begin
+        longint low;
+        longint high;
+        if (reset_near(x.t_accept, x.t_end)) return;
+        counter_range(counter, x.t_accept, x.t_end, low, high);
+        if (longint'(x.rdata) < low || longint'(x.rdata) > high)
+          fail($sformatf("%s reads %0d, expected %0d%s", reg_name(x.addr), x.rdata, low,
+                         high == low ? "" : $sformatf(" to %0d", high)));
+      end else begin
+        if (x.rdata != 0) fail($sformatf("unmapped address 0x%03h reads 0x%08h", x.addr, x.rdata));
+      end
+    endfunction
+
+    static task ahb_wait(int index);
+      while (!u_ahb.log_entry[index].done) @(posedge hclk);
+    endtask
+
+    static task ahb_wait_all();
+      while (u_ahb.pending.size() > 0 || u_ahb.address_index >= 0 || u_ahb.data_index >= 0) @(posedge hclk);
+    endtask
+
+    // Fabric reset of the given length in hclk cycles, from the next edge
+    static task bus_reset(int cycles);
+      @(negedge hclk);
+      u_ahb.start_bus_reset(cycles);
+      while (u_ahb.reset_left > 0) @(posedge hclk);
+    endtask
+
+    static task reg_read(logic [11:0] addr, output logic [31:0] value, output bit error);
+      int index;
+      index = u_ahb.push(u_ahb.word(0, addr, 0));
+      ahb_wait(index);
+      check_transfer(index);
+      value = u_ahb.log_entry[index].rdata;
+      error = u_ahb.log_entry[index].error;
+    endtask
+
+    static task reg_write(logic [11:0] addr, logic [31:0] value, output bit error);
+      int index;
+      index = u_ahb.push(u_ahb.word(1, addr, value));
+      ahb_wait(index);
+      check_transfer(index);
+      error = u_ahb.log_entry[index].error;
+    endtask
+
+    static task read_ok(logic [11:0] addr, output logic [31:0] value);
+      bit error;
+      reg_read(addr, value, error);
+      if (error) fail($sformatf("AHB read of %s got ERROR", reg_name(addr)));
+    endtask
+
+    static task write_ok(logic [11:0] addr, logic [31:0] value);
+      bit error;
+      reg_write(addr, value, error);
+      if (error) fail($sformatf("AHB write of %s got ERROR", reg_name(addr)));
+    endtask
+
+    static task check_registers();
+      logic [31:0] value;
+      read_ok(REG_CTRL, value);
+      read_ok(REG_STATUS, value);
+      for (int i = 0; i < COUNTERS; i++) read_ok(counter_addr(i), value);
+    endtask
+
+    // Pushes a transfer so that its address phase is sampled at the first
+    // hclk edge at or after the given time
+    static task push_at(ahb_xfer_t x, realtime t_accept, output int index);
+      @(negedge hclk);
+      while ($realtime + 1.5 * HCLK_PERIOD < t_accept) @(negedge hclk);
+      index = u_ahb.push(x);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Common steps
+    // ---------------------------------------------------------------------
+    // Cycle and time of the tag that brings the delivered count to the target
+    static task wait_tags(longint target, output longint at_cycle, output realtime at_time);
+      while (u_sb.tiles_done < target) @(posedge clk);
+      at_cycle = last_tag_cycle;
+      at_time  = last_tag_time;
+      if (u_sb.tiles_done != target) fail("bench: two tags counted in one cycle");
+    endtask
+
+    static task drain(int timeout_cycles = 20000);
+      longint start;
+      start = cycle;
+      while (beat_queue.size() > 0 || have_current || u_sb.outstanding() > 0) begin
+        @(posedge clk);
+        if (cycle - start > timeout_cycles)
+          fail($sformatf("tiles not delivered after %0d cycles; outstanding:%s", timeout_cycles, u_sb.summary()));
+      end
+    endtask
+
+    static task quiesce();
+      drain();
+      repeat (60) @(posedge clk);
+      u_sb.release_lost();
+      boundary_stall = 0;
+    endtask
+
+    static task power_up();
+      logic [31:0] value;
+      int          index;
+      u_ahb.start_bus_reset(8);
+      #(clk_period * 16.0 + 0.002);
+      rst_n = 1;
+      while (u_ahb.reset_left > 0) @(posedge hclk);
+      wait_core_ready();
+      index = u_ahb.push(u_ahb.word(0, REG_STATUS, 0));
+      ahb_wait(index);
+      value = u_ahb.log_entry[index].rdata;
+      if (u_ahb.log_entry[index].error) fail("AHB read of STATUS after power-up got ERROR");
+      pipes = int'(value[19:16]);
+      if (pipes < 6 || pipes > 8) fail($sformatf("STATUS reads PIPES = %0d (0x%08h), 6 to 8 expected", pipes, value));
+      check_transfer(index);
+      check_reset_values();
+    endtask
+
+    static task check_reset_values();
+      logic [31:0] value;
+      read_ok(REG_CTRL, value);
+      if (value != 32'h1) fail($sformatf("CTRL reads 0x%08h after reset, expected 0x00000001", value));
+      for (int i = 0; i < COUNTERS; i++) begin
+        read_ok(counter_addr(i), value);
+      end
+    endtask
+
+    static function int pick(int list [$]);
+      return list[random_range(0, list.size() - 1)];
+    endfunction
+
+    static function int pick_any();
+      return random_range(0, CASE_TILES - 1);
+    endfunction
+
+    static task send_random_tiles(int count, int gap_percent, int max_gap);
+      for (int i = 0; i < count; i++) send_tile(pick_any(), gap_percent, max_gap);
+    endtask
+
+    static function string fixed2(real value);
+      return $sformatf("%0.2f", $floor(value * 100.0) / 100.0);
+    endfunction
+
+    // With every sector channel blocked from an empty block, the input must take
+    // at least 16 tiles for each pipe before it stalls at a tile boundary.
+    static task credit_check(bit with_cuts);
+      int cut_ids [4];
+      quiesce();
+      // Cut tiles take their IDs from four that no whole tile uses meanwhile
+      for (int i = 0; i < 4; i++) allocate_id(cut_ids[i]);
+      set_ready(0, 0, 100);
+      boundary_stall = 0;
+      sender_sent = 0;
+      sender_stop = 0;
+      sender_done = 0;
+      fork
+        begin
+          while (!sender_stop && sender_sent < 240) begin
+            if (with_cuts) send_tile(pick(raw_tiles), 0, 1, random_range(1, 3), cut_ids[sender_sent % 4]);
+            send_tile(pick(raw_tiles));
+            sender_sent++;
+          end
+          sender_done = 1;
+        end
+      join_none
+      while (!boundary_stall && !(sender_done && beat_queue.size() == 0 && !have_current)) @(posedge clk);
+      sender_stop = 1;
+      if (!boundary_stall) fail($sformatf("input never stalled with both sector channels blocked (%0d tiles taken)", sender_sent));
+      if (boundary_stall_outstanding < 16)
+        fail($sformatf("input stalled for pipe %0d holding only %0d tiles, it has 16 credits",
+                       boundary_stall_pipe, boundary_stall_outstanding));
+      repeat (100) @(posedge clk);
+      set_ready(100, 100, 100);
+      while (!sender_done) @(posedge clk);
+      drain();
+      for (int i = 0; i < 4; i++) u_sb.lose_id(cut_ids[i]);
+      quiesce();
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Tests
+    // ---------------------------------------------------------------------
+    `include "cce_tb_tests.svh"
+
+  endclass
 
   initial begin
     int unsigned seed;
@@ -969,27 +982,27 @@ module cce_tb;
     for (int c = 0; c < CLASSES; c++)
       if (class_tiles[c].size() == 0) fail($sformatf("no case tile of class %0d", c));
 
-    power_up();
+    steps::power_up();
     case (test_name)
-      "workload":       test_workload();
-      "latency":        test_latency();
-      "allraw":         test_allraw();
-      "backpressure":   test_backpressure();
-      "ahb":            test_ahb();
-      "core_reset":     test_core_reset();
-      "fabric_reset":   test_fabric_reset();
-      "both_resets":    test_both_resets();
-      "crossing_reset": test_crossing_reset();
-      "framing":        test_framing();
-      "channels":       test_channels();
-      "random":         test_random();
+      "workload":       steps::test_workload();
+      "latency":        steps::test_latency();
+      "allraw":         steps::test_allraw();
+      "backpressure":   steps::test_backpressure();
+      "ahb":            steps::test_ahb();
+      "core_reset":     steps::test_core_reset();
+      "fabric_reset":   steps::test_fabric_reset();
+      "both_resets":    steps::test_both_resets();
+      "crossing_reset": steps::test_crossing_reset();
+      "framing":        steps::test_framing();
+      "channels":       steps::test_channels();
+      "random":         steps::test_random();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Closing checks
-    set_ready(100, 100, 100);
-    quiesce();
-    check_registers();
+    steps::set_ready(100, 100, 100);
+    steps::quiesce();
+    steps::check_registers();
     $display("tiles delivered %0d, sectors %0d, cycles %0d", u_sb.tiles_done, u_sb.sectors_done, cycle);
     $display("BENCH PASS");
     $finish;

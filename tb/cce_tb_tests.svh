@@ -1,4 +1,4 @@
-// Test sequences of cce_tb, included inside the module
+// Test sequences of cce_tb, included inside its class of procedures
 
 // ---------------------------------------------------------------------
 // Sustained throughput
@@ -8,7 +8,7 @@
 // same four pipes. The rate is taken from the tags over 512 tiles after 640,
 // by which time any queue that the input outruns is full, while the input is
 // still offered tiles without a gap.
-task automatic test_workload();
+static task test_workload();
   localparam int WARM = 640;
   localparam int WINDOW = 512;
   int      plan [$];
@@ -64,7 +64,7 @@ endtask
 // ---------------------------------------------------------------------
 // Latency of isolated tiles
 // ---------------------------------------------------------------------
-task automatic test_latency();
+static task test_latency();
   int class_max [CLASSES];
   int worst;
   worst = 0;
@@ -128,7 +128,7 @@ endtask
 // after both sector channels were held until the input stalled. Each window
 // opens well after the input first stalls on credits, once the number of
 // tiles inside has settled, and both ends of the block are measured.
-task automatic allraw_window(string name, int skip, int window, output real input_rate, output real output_rate);
+static task allraw_window(string name, int skip, int window, output real input_rate, output real output_rate);
   longint  base;
   longint  start_cycle;
   longint  end_cycle;
@@ -147,7 +147,7 @@ task automatic allraw_window(string name, int skip, int window, output real inpu
            name, output_rate, input_rate, start_accepted - (base + skip), end_accepted - (base + skip + window));
 endtask
 
-task automatic test_allraw();
+static task test_allraw();
   real expected;
   real rate [4];
   real worst;
@@ -191,7 +191,7 @@ endtask
 // ---------------------------------------------------------------------
 // Backpressure
 // ---------------------------------------------------------------------
-task automatic test_backpressure();
+static task test_backpressure();
   bit done;
 
   // One output blocked at a time
@@ -229,7 +229,7 @@ endtask
 // ---------------------------------------------------------------------
 // Register access
 // ---------------------------------------------------------------------
-function automatic ahb_xfer_t transfer(bit sel, bit write, logic [11:0] addr, logic [31:0] wdata,
+static function ahb_xfer_t transfer(bit sel, bit write, logic [11:0] addr, logic [31:0] wdata,
                                        logic [2:0] size = HSIZE_WORD, logic [1:0] trans = HTRANS_NONSEQ,
                                        logic [2:0] burst = HBURST_SINGLE);
   ahb_xfer_t x;
@@ -241,7 +241,7 @@ function automatic ahb_xfer_t transfer(bit sel, bit write, logic [11:0] addr, lo
   return x;
 endfunction
 
-task automatic run_batch(ahb_xfer_t batch [$]);
+static task run_batch(ahb_xfer_t batch [$]);
   int index [$];
   foreach (batch[i]) index.push_back(u_ahb.push(batch[i]));
   ahb_wait(index[index.size() - 1]);
@@ -249,7 +249,7 @@ task automatic run_batch(ahb_xfer_t batch [$]);
   foreach (index[i]) check_transfer(index[i]);
 endtask
 
-task automatic short_traffic(int tiles);
+static task short_traffic(int tiles);
   set_ready(70, 70, 80);
   send_tile(pick(raw_tiles));
   send_loose_beat();
@@ -260,7 +260,7 @@ task automatic short_traffic(int tiles);
   quiesce();
 endtask
 
-task automatic expect_counters_nonzero(string when);
+static task expect_counters_nonzero(string when);
   logic [31:0] value;
   for (int i = 0; i < COUNTERS; i++) begin
     if (i == CNT_IN_STALL) continue;
@@ -274,7 +274,7 @@ endtask
 // performs an access, counted in output stall cycles at the pins; the write
 // is then issued at that phase again with the stall ending in that cycle,
 // one cycle before it or one cycle after it.
-task automatic same_cycle_clear();
+static task same_cycle_clear();
   logic [31:0] value;
   longint      stall_start;
   longint      push_cycle;
@@ -336,7 +336,7 @@ task automatic same_cycle_clear();
   end
 endtask
 
-task automatic test_ahb();
+static task test_ahb();
   logic [31:0] value;
   logic [31:0] saved [COUNTERS];
   bit          error;
@@ -491,7 +491,7 @@ endtask
 // in reset, then a write in the first hclk cycle after the core comes out of
 // reset, and reads on every hclk cycle from the rise of rst_n until one is
 // answered OKAY.
-task automatic ahb_around_reset(int record, int length, bit first_cycle);
+static task ahb_around_reset(int record, int length, bit first_cycle);
   int      index;
   bit      seen_okay;
   realtime target;
@@ -525,14 +525,14 @@ task automatic ahb_around_reset(int record, int length, bit first_cycle);
   write_ok(REG_CTRL, 32'h1);
 endtask
 
-function automatic bit sector_output_in_progress();
+static function bit sector_output_in_progress();
   for (int p = 0; p < 8; p++)
     if (u_sb.pipe_queue[p].size() > 0 && u_sb.pipe_queue[p][0].next_index > 0 &&
         u_sb.pipe_queue[p][0].next_index < u_sb.pipe_queue[p][0].sectors - 1) return 1;
   return 0;
 endfunction
 
-task automatic test_core_reset();
+static task test_core_reset();
   for (int kind = 0; kind < 8; kind++) begin
     int record;
     int length;
@@ -583,13 +583,13 @@ endtask
 // ---------------------------------------------------------------------
 // Fabric reset
 // ---------------------------------------------------------------------
-task automatic read_all(output logic [31:0] values [COUNTERS + 2]);
+static task read_all(output logic [31:0] values [COUNTERS + 2]);
   read_ok(REG_CTRL, values[0]);
   read_ok(REG_STATUS, values[1]);
   for (int i = 0; i < COUNTERS; i++) read_ok(counter_addr(i), values[i + 2]);
 endtask
 
-task automatic test_fabric_reset();
+static task test_fabric_reset();
   logic [31:0] snapshot [COUNTERS + 2];
   logic [31:0] after [COUNTERS + 2];
   logic [31:0] value;
@@ -712,7 +712,7 @@ endtask
 // ---------------------------------------------------------------------
 // Both resets
 // ---------------------------------------------------------------------
-task automatic test_both_resets();
+static task test_both_resets();
   // Power-up applied both resets together at their minimum lengths
   check_reset_values();
   set_ready(80, 80, 80);
@@ -761,7 +761,7 @@ task automatic test_both_resets();
   end
 endtask
 
-task automatic check_reset_values_after_core_reset();
+static task check_reset_values_after_core_reset();
   logic [31:0] value;
   read_ok(REG_CTRL, value);
   if (value != 32'h1) fail($sformatf("CTRL reads 0x%08h after a core reset", value));
@@ -770,7 +770,7 @@ endtask
 // ---------------------------------------------------------------------
 // Core reset against AHB transfers in flight
 // ---------------------------------------------------------------------
-task automatic test_crossing_reset();
+static task test_crossing_reset();
   logic [31:0] value;
 
   for (int kind = 0; kind < 2; kind++) begin
@@ -841,7 +841,7 @@ endtask
 // ---------------------------------------------------------------------
 // Framing
 // ---------------------------------------------------------------------
-task automatic expect_busy_pipes(logic [7:0] busy, string when);
+static task expect_busy_pipes(logic [7:0] busy, string when);
   logic [31:0] value;
   logic [7:0]  expected;
   read_ok(REG_STATUS, value);
@@ -850,7 +850,7 @@ task automatic expect_busy_pipes(logic [7:0] busy, string when);
     fail($sformatf("STATUS idle bits 0x%02h %s, expected 0x%02h", value[15:8], when, expected));
 endtask
 
-task automatic test_framing();
+static task test_framing();
   // Beats not marked first at a tile boundary
   quiesce();
   set_ready(100, 100, 100);
@@ -910,7 +910,7 @@ endtask
 // ---------------------------------------------------------------------
 // Channel choice and tag order
 // ---------------------------------------------------------------------
-task automatic test_channels();
+static task test_channels();
   int multi [$];
   foreach (class_tiles[5][i]) if (sectors_of(class_tiles[5][i]) >= 2) multi.push_back(class_tiles[5][i]);
 
@@ -960,7 +960,7 @@ endtask
 // ---------------------------------------------------------------------
 // Random traffic
 // ---------------------------------------------------------------------
-task automatic test_random();
+static task test_random();
   bit          done;
   logic [31:0] value;
   done = 0;
