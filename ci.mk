@@ -1,5 +1,5 @@
 # Checks of every landing: the model's tests, the tests of our own check scripts, the bench at
-# both levels with mutants over the whole RTL at the top, the pipe through global placement, and
+# both levels with coverage, mutants over the whole RTL at the top, the pipe through global placement, and
 # early sign-off of both levels.
 
 .PHONY: ci ci-model ci-bench-top ci-bench-pipe
@@ -10,7 +10,7 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-bench-top:
-	signoff run signoff/cce.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-top
+	signoff run signoff/cce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top
 
 ci-bench-pipe:
-	signoff run signoff/cce_pipe.toml --only lock,design,bench --out $(BUILD)/signoff-ci-pipe
+	signoff run signoff/cce_pipe.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci-pipe
