@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# clock_slew.tcl passes the small pipe of tests/small_levels.sh with no clock-path limit and with a
+# loose one, and fails it with a limit of 1 ps on the rising clock only.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+lib=${BUILD:-build}/lib
+[ -d "$lib/liberty" ] || { echo "FAIL: $lib/liberty is missing (make lib)"; exit 1; }
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+source tests/small_levels.sh
+write_small_levels "$work"
+
+constraints() {
+  echo "create_clock -name clk -period 1000 [get_ports clk]" > "$work/$1.sdc"
+  [ -z "${2:-}" ] || echo "set_max_transition -clock_path $2 [get_clocks clk]" >> "$work/$1.sdc"
+}
+constraints none
+constraints loose 500
+constraints tight "-rise 1"
+
+passed=0
+failed=0
+expect() {
+  local want=$1 name=$2 pattern=$3
+  if LEVEL=cce_pipe NETLIST="$work/pipe.v" SPEF="$work/pipe.spef" CORNER=SS MODE=func CLOCKS=ideal LIB_DIR="$lib" \
+     SDC="$work/$name.sdc" REPORT="$work/$name.rpt" \
+     sta -no_init -no_splash -exit scripts/clock_slew.tcl > "$work/$name.log" 2>&1 && grep -q "^clock_slew: PASS" "$work/$name.log"; then
+    got=pass
+  else
+    got=fail
+  fi
+  if [ "$got" = "$want" ] && grep -Eq "$pattern" "$work/$name.log"; then
+    echo "ok: $name ($want)"
+    passed=$((passed + 1))
+  else
+    echo "not ok: $name: wanted $want with '$pattern', got $got"; grep -v "^Warning" "$work/$name.log"; cat "$work/$name.rpt" 2>/dev/null || true
+    failed=$((failed + 1))
+  fi
+}
+
+expect pass none "^no limit applies"
+expect pass loose "^[0-9]+ pin transitions checked, .* 0 over"
+expect fail tight "^FAIL: [0-9]+ clock pin transitions over their limit"
+grep -q " clk rise slew " "$work/tight.rpt" && ! grep -q " clk fall slew " "$work/tight.rpt" \
+  && { echo "ok: only rising transitions over"; passed=$((passed + 1)); } \
+  || { echo "not ok: the report of the tight limit"; cat "$work/tight.rpt"; failed=$((failed + 1)); }
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
