@@ -136,3 +136,4 @@ clean-pipe:
 clean-top:
 	rm -rf $(TOP)
 include ci.mk
+include checks.mk

@@ -61,7 +61,10 @@ Target                   Result
                          floorplan checks
 ``early``                early sign-off of the placed pipe and of the top (placed database
                          once there is one, else its netlist), which fails if either fails
-``test``                 the tests of the cell count and floorplan checks
+``test``                 the tests of the cell count and floorplan checks and of the own checks
+``cell-models``          zero-delay cell models for Icarus, ``build/lib/cell_models.v``
+``estimated-spef-<l>``   placement parasitics of a placed level, ``build/<level>/estimated.spef``
+``own-checks``           every own check (below) on the sign-off command's final outputs
 =======================  ===================================================================
 
 ``make ci-flow`` fails on an unconstrained endpoint (``check_setup`` in every stage that reads the
@@ -222,6 +225,72 @@ gives their nets buffer trees, and held at 0 again for timing repair. The shift 
 placed database with the shift-mode constraints. OpenSTA passes no clock edge through an ICG whose
 ``SE`` is held at 1, so that stage holds the scan flops' ``SE`` pins at 1 in place of the port and
 leaves the clock gates free, and every register is timed.
+
+Own checks
+----------
+
+The sign-off command does not flush the scan chains, look for unknown outputs after reset, time the
+block flat through the pipes, hold the clock tree to an SDC slew limit, or measure the utilization,
+channel, SLVT and cell-list targets, so we check these with scripts of our own. Each one fails on a
+file, tool or report section that it cannot read, exits nonzero on failure, and has a test that
+shows it failing on a bad input.
+
+==================  ============================  ==========================  ========================================
+Check               Script                        Target                      Fails when
+==================  ============================  ==========================  ========================================
+scan shift          ``scripts/scan_shift.py``     ``scan-shift-<level>``      a chain's output does not follow its
+                                                                              input after the chain's length
+unknowns after      ``scripts/reset_x.py``        ``reset-x-<level>`` (RTL),  a valid, ready, last, ``hreadyout`` or
+reset                                             ``reset-x-gates-<level>``   ``hresp`` is X or Z after reset, or a
+                                                  (netlists)                  data bus is while its valid is high
+flat timing         ``scripts/flat_timing.tcl``   ``flat-timing``             setup or hold slack of the top is
+                                                                              negative at SS or FF, in either mode
+clock-path slew     ``scripts/clock_slew.tcl``    ``clock-slew-<level>``      a pin of the clock network is over a
+                                                                              ``set_max_transition -clock_path``
+targets             ``scripts/check_floorplan``   ``targets-<level>``         pipe utilization is off 53% by more than
+                    ``.tcl``, ``scripts/``                                    a point, a channel between pipes is wider
+                    ``count_cells.py``                                        than 12 um or holds a cell, SLVT is over
+                                                                              32% or a cell is off the approved list
+==================  ============================  ==========================  ========================================
+
+By default the checks read the placed netlists (``build/<level>/place.v``), the placement
+parasitics that ``make estimated-spef-<level>`` writes and ideal clocks. ``make own-checks`` runs
+every check on the sign-off command's outputs instead: the final netlists
+(``build/signoff/<level>/layout/final.v``), their parasitics (``parasitics/SS.spef``, ``TT.spef``
+and ``FF.spef`` beside them), the database that ``signoff/<level>.toml`` names, and propagated
+clocks. It runs them all even after one fails, and fails at the end if any did. The inputs can also
+be given by hand, for example ``make flat-timing NETLIST_cce=... SPEF_cce=.../{corner}.spef``.
+
+The scan shift runs in Icarus on zero-delay cell models that ``scripts/cell_models.py`` writes from
+the typical Liberty (``make cell-models``). The Liberty gives the ICG only as a state table, so its
+model is written by hand as a latch, and fillers, taps and decaps are empty modules. Both clocks run
+at 10 ns with ``scan_en`` and ``scan_mode`` held at 1, and a random pattern as long as the longest
+chain plus 200 bits is shifted into every chain at once. Chain lengths come from
+``scan_chains.rpt``, and a chain of odd length inverts, since ``SDFH`` has only ``QN``. The top is
+simulated with the pipe's netlist in each pipe instance. A failing chain is reported with the length
+and polarity that its output does follow, if any. The pipe takes about a minute, the top about 16.
+
+The reset testbenches (``tb/reset_x_tb.sv`` and ``tb/reset_x_pipe_tb.sv``) hold both resets for
+their minimum lengths (16 ``clk`` and 8 ``hclk`` cycles) from power-up, then send bench-case tiles
+(48 at the top, 24 to the pipe) while the sinks stall, and at the top make ten AHB transfers, two of
+them answered with ERROR. Outputs are sampled on every falling edge of their clock. ``scan_out`` is
+not checked, since in functional mode it carries the last flop of each chain. The RTL run is
+optimistic where an unknown reaches an ``if`` or ``case``, so the netlist run is the stricter one.
+
+Flat timing and the slew check read a level into ``sta`` through ``scripts/read_level.tcl``, one
+corner and mode a session: at the top both netlists, the top's parasitics and then the pipe's into
+each pipe instance with ``read_spef -path``. Note that the top's SPEF must be read first. Read after
+the pipes', its nets replace the ones that cross into a pipe, whose wire inside the pipe is then
+lost. Both scripts fail on a loaded driver that has no parasitics or only some of them. Before the
+clock tree, the clock nets are let through, because placement estimates none. In shift mode the scan
+flops' ``SE`` pins are held at 1 in place of the port, as in the shift stage. Flat timing runs
+at SS and FF in both modes. The slew check runs at SS, TT and FF in both modes, reads the
+clock-path limits back from ``write_sdc`` and reports that no limit applies where the SDC sets
+none, which is the case today.
+
+``make test`` runs the tests of the own checks with the others. They work on small netlists written
+by the tests (``tests/small_levels.sh`` for the timing checks) and on RTL with one reset taken out.
+``make test-channels`` spoils the placed top, so it needs ``make place-cce`` first.
 
 Results
 -------

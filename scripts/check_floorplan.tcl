@@ -238,11 +238,12 @@ if {$level eq "cce"} {
   pass "[dict size $by_index] pipes in two rows"
 }
 
-# Channels between the pipes at the top: plain, and at most 12 um wide
+# Channels between the pipes at the top: at most 12 um wide, and plain
 if {$level eq "cce"} {
   set pipes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [find_instances cce_pipe]]
   if {[llength $pipes] == 0} { fail "no pipe placed" }
   set widest 0
+  set channels {}
   foreach pipe $pipes {
     set box [$pipe getBBox]
     set nearest_x ""
@@ -264,8 +265,25 @@ if {$level eq "cce"} {
       set widest [expr {max($widest, $gap)}]
       if {$gap > [ord::microns_to_dbu $max_channel]} { fail "[$pipe getName] has a [microns $gap] um channel, over $max_channel um" }
     }
+    if {$nearest_x ne ""} { lappend channels [list [$box xMax] [$box yMin] [expr {[$box xMax] + $nearest_x}] [$box yMax]] }
+    if {$nearest_y ne ""} { lappend channels [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $nearest_y}]] }
   }
   pass "widest channel between pipes [microns $widest] um"
+
+  # Plain channels: no cell placed in them
+  set occupants 0
+  foreach inst $cells {
+    if {![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+        if {[incr occupants] <= 5} { fail "[$inst getName] lies in a channel between pipes" }
+        break
+      }
+    }
+  }
+  if {$occupants == 0} { pass "[llength $channels] channels between pipes hold no cell" } elseif {$occupants > 5} { fail "$occupants cells in channels in all" }
 }
 
 if {$failures > 0} {

@@ -47,7 +47,7 @@ def read_netlist(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", nargs="+", help="netlists, the top's first; a hardened block's own netlist is counted in each instance")
     parser.add_argument("--approved", default="build/lib/approved_cells.txt")
     parser.add_argument("--macro", action="append", default=[], help="a hard macro or hardened block allowed in the netlist")
     parser.add_argument("--top", help="top module; default: the one no other module instantiates")
@@ -56,9 +56,11 @@ def main():
     approved = set(Path(args.approved).read_text().split())
     if not approved:
         raise SystemExit("count_cells: the approved list is empty")
-    modules = read_netlist(args.netlist)
+    modules = collections.OrderedDict()
+    for path in args.netlist:
+        modules.update(read_netlist(path))
     if not modules:
-        raise SystemExit(f"count_cells: no module in {args.netlist}")
+        raise SystemExit(f"count_cells: no module in {' '.join(args.netlist)}")
 
     used = {cell for instances in modules.values() for cell, _ in instances}
     top = args.top or next((name for name in modules if name not in used), None)
@@ -88,7 +90,7 @@ def main():
         by_threshold[threshold] += count
     slvt_share = by_threshold["SL"] / logic if logic else 0.0
 
-    print(f"netlist      {args.netlist}")
+    print(f"netlist      {' '.join(args.netlist)}")
     print(f"top          {top}")
     print(f"cells        {logic}")
     print(f"macros       {macros}")

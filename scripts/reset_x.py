@@ -22,7 +22,7 @@ def main():
     parser.add_argument("sources", nargs="*", help="netlists and models; default: the level's RTL from designs/LEVEL.json")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulation")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     bench, top = BENCHES[args.level]
     sources = args.sources or json.loads(Path(f"designs/{args.level}.json").read_text())["files"]

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# count_cells.py passes an approved netlist and fails one with a removed cell or too much SLVT.
+# count_cells.py passes an approved netlist and fails one with a removed cell or too much SLVT, also
+# when the SLVT cells are in a hardened block's own netlist.
 # The netlists are written here, from cells of the generated approved list.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -58,6 +59,30 @@ expect fail slvt_share
 # A cell of no library at all
 netlist unknown INVx2_ASAP7_75t_L MYSTERY_CELL
 expect fail unknown
+
+# A block's own netlist is counted in each of its instances: alone the top passes, and with the
+# block, whose cells are all SLVT, it is over the share
+cat > "$work/block.v" <<VERILOG
+module block (input a, output y);
+  NAND2x1_ASAP7_75t_SL u_0 (.A(a), .B(a), .Y(y));
+  NOR2x1_ASAP7_75t_SL u_1 (.A(a), .B(a), .Y(y));
+endmodule
+VERILOG
+cat > "$work/with_block.v" <<VERILOG
+module top (input a, output y);
+  INVx2_ASAP7_75t_L u_0 (.A(a), .Y(y));
+  INVx2_ASAP7_75t_L u_1 (.A(a), .Y(y));
+  block u_block_0 (.a(a), .y(y));
+  block u_block_1 (.a(a), .y(y));
+endmodule
+VERILOG
+if python3 scripts/count_cells.py "$work/with_block.v" --approved "$approved" --macro block > "$work/top_alone.log" 2>&1 \
+   && ! python3 scripts/count_cells.py "$work/with_block.v" "$work/block.v" --approved "$approved" > "$work/with_block.log" 2>&1 \
+   && grep -q "^cells        6$" "$work/with_block.log" && grep -q "FAIL: SLVT is 66.7% of cells" "$work/with_block.log"; then
+  echo "ok: block netlist counted in both instances"; passed=$((passed + 1))
+else
+  echo "not ok: block netlist"; cat "$work/top_alone.log" "$work/with_block.log"; failed=$((failed + 1))
+fi
 
 grep -q "^cells        8$" "$work/good.log" && { echo "ok: hierarchy counted twice"; passed=$((passed + 1)); } \
   || { echo "not ok: hierarchy count"; cat "$work/good.log"; failed=$((failed + 1)); }
