@@ -275,7 +275,12 @@ their minimum lengths (16 ``clk`` and 8 ``hclk`` cycles) from power-up, then sen
 (48 at the top, 24 to the pipe) while the sinks stall, and at the top make ten AHB transfers, two of
 them answered with ERROR. Outputs are sampled on every falling edge of their clock. ``scan_out`` is
 not checked, since in functional mode it carries the last flop of each chain. The RTL run is
-optimistic where an unknown reaches an ``if`` or ``case``, so the netlist run is the stricter one.
+optimistic where an unknown reaches an ``if`` or ``case``, and the netlist run is pessimistic where
+synthesis has built a reset from a flop's own output. At the top, ``u_dist.pointer[0]`` is reset
+through ``(Q | a) & (b | !Q)`` with ``a`` and ``b`` low, which is 0 for either value of ``Q`` but
+unknown for an unknown one, and ``frag_ready`` and the valids follow it. ``own-checks`` therefore
+runs the netlist check on the pipe only. The pipe's netlist run takes about 7 s and the top's about
+3 minutes.
 
 Flat timing and the slew check read a level into ``sta`` through ``scripts/read_level.tcl``, one
 corner and mode a session: at the top both netlists, the top's parasitics and then the pipe's into
