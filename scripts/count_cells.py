@@ -58,6 +58,8 @@ def main():
         raise SystemExit("count_cells: the approved list is empty")
     modules = collections.OrderedDict()
     for path in args.netlist:
+        if not Path(path).is_file():
+            raise SystemExit(f"count_cells: {path} is missing")
         modules.update(read_netlist(path))
     if not modules:
         raise SystemExit(f"count_cells: no module in {' '.join(args.netlist)}")

@@ -11,6 +11,7 @@ from pathlib import Path
 SHIFT_PERIOD_NS = 10
 EXTRA_CYCLES = 200
 
+
 def fail(message):
     print(f"FAIL: {message}")
     print("scan_shift: FAIL")
@@ -28,7 +29,11 @@ def ports(body):
     """Port names, directions and widths, from the declarations of a module."""
     found = []
     for direction, width, names in re.findall(r"\b(input|output)\s+(?:wire\s+|logic\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", body):
-        width = 1 if not width else abs(eval(width.strip("[]").replace(":", "-"))) + 1
+        if width:
+            high, low = (int(bound) for bound in width.strip("[] ").split(":"))
+            width = abs(high - low) + 1
+        else:
+            width = 1
         for name in names.split(","):
             found.append((name.strip(), direction, width))
     return found
@@ -69,7 +74,6 @@ def testbench(top, top_ports, patterns, cycles, chains):
         value = "1" if name in ("scan_en", "scan_mode", "rst_n", "ahb_hresetn") else "0"
         if name != "scan_in":
             lines.append(f"    {name} = {value};")
-    lines.append("    scan_in = pattern[0];")
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
     lines.append("      scan_in = pattern[cycle];")
     lines.append(f"      #{SHIFT_PERIOD_NS // 2 - 1};")
@@ -126,7 +130,7 @@ def main():
     if missing:
         fail(f"no model for {', '.join(sorted(missing))}")
 
-    # Pattern: chain c's bit of line t enters at clock edge t; line 0 is chain 0's bit in the last column
+    # Random pattern, one line a cycle with chain 0 in the last column
     cycles = max(lengths) + EXTRA_CYCLES
     generator = random.Random(args.seed)
     bits = [[generator.randint(0, 1) for _ in lengths] for _ in range(cycles)]
@@ -138,8 +142,8 @@ def main():
     result = subprocess.run(compile_command, capture_output=True, text=True)
     (work / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail("iverilog failed")
+        print("\n".join(line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()))
+        fail(f"iverilog failed, see {work / 'compile.log'}")
     try:
         result = subprocess.run(["vvp", "-n", str(work / "scan_shift.vvp")], capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
@@ -157,7 +161,7 @@ def main():
     if len(outputs) != cycles:
         fail(f"{len(outputs)} output samples for {cycles} cycles")
 
-    # Compare chain c at cycle t with the bit that entered L cycles earlier, inverted by an odd chain
+    # Each output against the bit that entered one chain length earlier, inverted by an odd chain
     failures = 0
     print(f"netlist   {args.netlist}")
     print(f"top       {top}, {len(lengths)} chains, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns")
@@ -171,7 +175,7 @@ def main():
             continue
         failures += 1
         unknown = sum(1 for bit in got if bit not in "01")
-        # the length and polarity that the output does follow, if any
+        # The length and polarity that the output does follow, if any
         seen = None
         for delay in range(1, cycles - 20):
             for flip in (0, 1):
