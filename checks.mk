@@ -1,5 +1,4 @@
-# Own checks of what the sign-off command does not measure: scan shift, unknowns after reset, flat
-# timing through the pipes, clock-path slew, and the utilization, channel, SLVT and cell-list targets.
+# Own checks, of what the sign-off command does not measure
 
 .PHONY: cell-models scan-shift-% reset-x-% reset-x-gates-% estimated-spef-% flat-timing clock-slew-% \
         targets-% own-checks test-own test-channels

@@ -289,9 +289,10 @@ the pipes', its nets replace the ones that cross into a pipe, whose wire inside 
 lost. Both scripts fail on a loaded driver that has no parasitics or only some of them. Before the
 clock tree, the clock nets are let through, because placement estimates none. In shift mode the scan
 flops' ``SE`` pins are held at 1 in place of the port, as in the shift stage. Flat timing runs
-at SS and FF in both modes. The slew check runs at SS, TT and FF in both modes, reads the
-clock-path limits back from ``write_sdc`` and reports that no limit applies where the SDC sets
-none, which is the case today.
+at SS and FF in both modes. The slew check runs at SS, TT and FF in both modes and reads the
+clock-path limits back from ``write_sdc``. A ``set_max_transition`` on a clock counts unless it has
+``-data_path``, and one on the whole design is left to the sign-off command. Where the SDC sets no
+such limit, which is the case today, the check reports that none applies.
 
 ``make test`` runs the tests of the own checks with the others. They work on small netlists written
 by the tests (``tests/small_levels.sh`` for the timing checks) and on RTL with one reset taken out.

@@ -3,18 +3,20 @@
 source scripts/read_level.tcl
 if {[llength $unannotated]} { puts "FAIL: [llength $unannotated] loaded drivers have no parasitics or only some"; exit 1 }
 
-# Clock-path limits as the timer holds them, written back out of it
+# Clock-path limits as the timer holds them, written back out of it. A limit on a clock without
+# -clock_path or -data_path holds its clock path too.
 set written [file tempfile sdc_path .sdc]
 close $written
 write_sdc $sdc_path
 set limits {}
 set file [open $sdc_path]
 foreach line [split [read $file] "\n"] {
-  if {![string match "set_max_transition*-clock_path*" $line]} continue
-  if {![regexp {^set_max_transition -clock_path (?:-(rise|fall) )?([0-9.]+) \[get_clocks \{([^\}]*)\}\]$} $line -> edge value names]} {
+  if {![string match "set_max_transition*get_clocks*" $line]} continue
+  if {![regexp {^set_max_transition (?:-(clock_path|data_path) )?(?:-(rise|fall) )?([0-9.]+) \[get_clocks \{([^\}]*)\}\]$} $line -> path edge value names]} {
     puts "FAIL: can't read '$line'"
     exit 1
   }
+  if {$path eq "data_path"} continue
   foreach name $names {
     foreach transition [expr {$edge eq "" ? {rise fall} : $edge}] {
       dict set limits $name $transition $value
@@ -25,7 +27,7 @@ close $file
 file delete $sdc_path
 
 if {![dict size $limits]} {
-  puts "no limit applies: $sdc sets no set_max_transition -clock_path in $mode mode"
+  puts "no limit applies: $sdc sets no clock-path transition limit in $mode mode"
   puts "clock_slew: PASS ($level, $corner, $mode, no limit)"
   exit 0
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# clock_slew.tcl passes the small pipe of tests/small_levels.sh with no clock-path limit and with a
-# loose one, and fails it with a limit of 1 ps on the rising clock only.
+# clock_slew.tcl passes the small pipe of tests/small_levels.sh with no clock-path limit, with a loose
+# one and with a data-path limit, and fails it with a limit of 1 ps on the rising clock only and on
+# the whole clock.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 lib=${BUILD:-build}/lib
@@ -18,6 +19,10 @@ constraints() {
 constraints none
 constraints loose 500
 constraints tight "-rise 1"
+constraints whole 1
+sed -i 's/-clock_path //' "$work/whole.sdc"
+constraints data 1
+sed -i 's/-clock_path/-data_path/' "$work/data.sdc"
 
 passed=0
 failed=0
@@ -42,6 +47,8 @@ expect() {
 expect pass none "^no limit applies"
 expect pass loose "^[0-9]+ pin transitions checked, .* 0 over"
 expect fail tight "^FAIL: [0-9]+ clock pin transitions over their limit"
+expect fail whole "^FAIL: [0-9]+ clock pin transitions over their limit"
+expect pass data "^no limit applies"
 grep -q " clk rise slew " "$work/tight.rpt" && ! grep -q " clk fall slew " "$work/tight.rpt" \
   && { echo "ok: only rising transitions over"; passed=$((passed + 1)); } \
   || { echo "not ok: the report of the tight limit"; cat "$work/tight.rpt"; failed=$((failed + 1)); }
