@@ -259,7 +259,8 @@ every check on the sign-off command's outputs instead: the final netlists
 (``build/signoff/<level>/layout/final.v``), their parasitics (``parasitics/SS.spef``, ``TT.spef``
 and ``FF.spef`` beside them), the database that ``signoff/<level>.toml`` names, and propagated
 clocks. It runs them all even after one fails, and fails at the end if any did. The inputs can also
-be given by hand, for example ``make flat-timing NETLIST_cce=... SPEF_cce=.../{corner}.spef``.
+be given by hand, for example ``make flat-timing NETLIST_cce=... SPEF_cce=.../{corner}.spef``. Logs
+and reports go to ``build/<level>/checks/``.
 
 The scan shift runs in Icarus on zero-delay cell models that ``scripts/cell_models.py`` writes from
 the typical Liberty (``make cell-models``). The Liberty gives the ICG only as a state table, so its
