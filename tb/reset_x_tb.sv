@@ -69,6 +69,7 @@ module reset_x_tb;
   bit core_checking = 0;
   bit fabric_checking = 0;
   bit read_pending = 0;
+  int reads = 0;
 
   localparam int SIGNALS = 12;
   int unknowns [SIGNALS];
@@ -97,7 +98,10 @@ module reset_x_tb;
   always @(negedge hclk) if (fabric_checking) begin
     if ($isunknown(ahb_hreadyout)) unknown(9, "ahb_hreadyout");
     if ($isunknown(ahb_hresp)) unknown(10, "ahb_hresp");
-    if (read_pending && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && $isunknown(ahb_hrdata)) unknown(11, "ahb_hrdata of a read");
+    if (read_pending && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+      reads++;
+      if ($isunknown(ahb_hrdata)) unknown(11, "ahb_hrdata of a read");
+    end
   end
 
   // Both resets together at power-up, each for its minimum length
@@ -201,11 +205,13 @@ module reset_x_tb;
       errors++;
       $display("FAIL: %s is unknown in %0d samples, first at %0.3f ns", names[index], unknowns[index], first_unknown[index]);
     end
-    if (tags != TILES || !ahb_done) begin
+    if (tags != TILES || !ahb_done || reads == 0) begin
       errors++;
-      $display("FAIL: %0d of %0d tags and %0d AHB transfers after %0d cycles", tags, TILES, transfers, WATCHDOG_CYCLES);
+      $display("FAIL: %0d of %0d tags, %0d AHB transfers and %0d reads with OKAY after %0d cycles", tags, TILES,
+               transfers, reads, WATCHDOG_CYCLES);
     end
-    $display("%0d tiles, %0d tags, %0d AHB transfers, finished at %0.3f ns", TILES, tags, transfers, $realtime);
+    $display("%0d tiles, %0d tags, %0d AHB transfers, %0d reads with OKAY, finished at %0.3f ns", TILES, tags, transfers,
+             reads, $realtime);
     if (errors) $display("RESET X FAIL");
     else $display("RESET X PASS");
     $finish;
