@@ -241,8 +241,8 @@ Check               Script                        Target                      Fa
 scan shift          ``scripts/scan_shift.py``     ``scan-shift-<level>``      a chain's output does not follow its
                                                                               input after the chain's length
 unknowns after      ``scripts/reset_x.py``        ``reset-x-<level>`` (RTL),  a valid, ready, last, ``hreadyout`` or
-reset                                             ``reset-x-gates-<level>``   ``hresp`` is X or Z after reset, or a
-                                                  (netlists)                  data bus is while its valid is high
+reset                                             ``reset-x-gates-<level>``   ``hresp`` is X or Z after reset, or any
+                                                  (netlists)                  bit of a bus whose valid is high
 flat timing         ``scripts/flat_timing.tcl``   ``flat-timing``             setup or hold slack of the top is
                                                                               negative at SS or FF, in either mode
 clock-path slew     ``scripts/clock_slew.tcl``    ``clock-slew-<level>``      a pin of the clock network is over a
