@@ -43,6 +43,17 @@ def instanced_cells(body):
     return set(re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", body, flags=re.M))
 
 
+def scan_flops(module, modules):
+    """Scan flops under a module, through the netlists' own modules."""
+    count = 0
+    for cell in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", modules[module], flags=re.M):
+        if cell in modules:
+            count += scan_flops(cell, modules)
+        elif cell.startswith("SDF"):
+            count += 1
+    return count
+
+
 def read_chains(path):
     lengths = []
     for number, line in enumerate(Path(path).read_text().splitlines()):
@@ -123,6 +134,10 @@ def main():
     if widths.get("scan_in") != len(lengths) or widths.get("scan_out") != len(lengths):
         fail(f"{top} has {widths.get('scan_in')} scan inputs and {widths.get('scan_out')} outputs, and the report lists {len(lengths)} chains")
 
+    flops = scan_flops(top, modules)
+    if flops != sum(lengths):
+        fail(f"{top} has {flops} scan flops, and the chains in the report hold {sum(lengths)}")
+
     defined = set()
     for path in args.models:
         defined |= set(module_texts(path))
@@ -164,7 +179,7 @@ def main():
     # Each output against the bit that entered one chain length earlier, inverted by an odd chain
     failures = 0
     print(f"netlist   {args.netlist}")
-    print(f"top       {top}, {len(lengths)} chains, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns")
+    print(f"top       {top}, {len(lengths)} chains of {flops} scan flops, {cycles} shift cycles at {SHIFT_PERIOD_NS} ns")
     for chain, length in enumerate(lengths):
         inversion = length % 2
         wanted = [str(bits[t - length][chain] ^ inversion) for t in range(length, cycles)]

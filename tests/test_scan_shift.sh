@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# scan_shift.py passes a small stitched netlist and fails one with a broken chain, one whose chain
-# report gives a wrong length and one whose scan output a tie still drives. The netlists are written here.
+# scan_shift.py passes a small stitched netlist and fails one with a broken chain, chain reports with
+# wrong lengths, and a netlist whose scan output a tie still drives. The netlists are written here.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 models=${BUILD:-build}/lib/cell_models.v
@@ -59,8 +59,11 @@ expect pass good "3 2"
 netlist broken "1'b0"
 expect fail broken "3 2" "FAIL: chain 1 "
 
+# A flop moved from chain 1 to chain 0 in the report, and a flop that no chain in the report holds
 netlist wrong_length
-expect fail wrong_length "4 2" "FAIL: chain 0 .*follows the input after 3 flops, inverted"
+expect fail wrong_length "4 1" "FAIL: chain 0 .*follows the input after 3 flops, inverted"
+netlist short_report
+expect fail short_report "3 1" "FAIL: chains has 5 scan flops, and the chains in the report hold 4"
 
 # The tie buffer that synthesis leaves on a scan output
 netlist tied chain1_q0 "BUFx2_ASAP7_75t_L stale (.A(low), .Y(scan_out[0]));"
