@@ -65,6 +65,7 @@ Target                   Result
 ``cell-models``          zero-delay cell models for Icarus, ``build/lib/cell_models.v``
 ``estimated-spef-<l>``   placement parasitics of a placed level, ``build/<level>/estimated.spef``
 ``own-checks``           every own check (below) on the sign-off command's final outputs
+``test-channels``        the test of the channel checks, on the placed top
 =======================  ===================================================================
 
 ``make ci-flow`` fails on an unconstrained endpoint (``check_setup`` in every stage that reads the
@@ -263,7 +264,7 @@ be given by hand, for example ``make flat-timing NETLIST_cce=... SPEF_cce=.../{c
 and reports go to ``build/<level>/checks/``.
 
 The scan shift runs in Icarus on zero-delay cell models that ``scripts/cell_models.py`` writes from
-the typical Liberty (``make cell-models``). The Liberty gives the ICG only as a state table, so its
+the typical Liberty (``make cell-models``). The Liberty names only the type of the ICG, so its
 model is written by hand as a latch, and fillers, taps and decaps are empty modules. Both clocks run
 at 10 ns with ``scan_en`` and ``scan_mode`` held at 1, and a random pattern as long as the longest
 chain plus 200 bits is shifted into every chain at once. Chain lengths come from

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-# The Liberty gives the clock gates only as a state table, and the physical cells not at all
+# The Liberty names only the type of the clock gates and has no physical cells, so both are written here
 CLOCK_GATE = """module {name} (input CLK, input ENA, input SE, output GCLK);
   reg enable;
   always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
