@@ -1,8 +1,6 @@
-# Reads a level into sta at one corner and mode: the netlist, at the top also the pipe's netlist,
-# each level's parasitics, and the level's constraints.
-# Environment: LEVEL, NETLIST, SPEF, CORNER (SS, TT or FF), MODE (func or shift), CLOCKS (propagated,
-# the default, or ideal before the clock tree is built), at the top PIPE_NETLIST and PIPE_SPEF, and
-# SDC in place of the level's own constraints.
+# Reads a level into sta at one corner and mode, the top flat through the pipes' own netlists.
+# Settings from the environment: LEVEL, NETLIST, SPEF, CORNER, MODE, CLOCKS (propagated or ideal),
+# at the top PIPE_NETLIST and PIPE_SPEF, and SDC in place of the level's own constraints
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default ne ""} { return $default }
@@ -44,7 +42,7 @@ foreach threshold {LVT RVT SLVT} {
   }
 }
 foreach array {fakeram7_64x256 fakeram7_64x28} {
-  read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$array.lib
+  read_liberty [setting FLOW_HOME]/platforms/asap7/lib/NLDM/$array.lib
 }
 
 # Netlists, flat through the pipes
