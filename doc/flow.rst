@@ -270,7 +270,8 @@ at 10 ns with ``scan_en`` and ``scan_mode`` held at 1, and a random pattern as l
 chain plus 200 bits is shifted into every chain at once. Chain lengths come from
 ``scan_chains.rpt``, and a chain of odd length inverts, since ``SDFH`` has only ``QN``. The top is
 simulated with the pipe's netlist in each pipe instance. A failing chain is reported with the length
-and polarity that its output does follow, if any. The pipe takes about a minute, the top about 16.
+and polarity that its output does follow, if any. The pipe takes about a minute, the top 13 to 16
+minutes.
 
 The reset testbenches (``tb/reset_x_tb.sv`` and ``tb/reset_x_pipe_tb.sv``) hold both resets for
 their minimum lengths (16 ``clk`` and 8 ``hclk`` cycles) from power-up, then send bench-case tiles

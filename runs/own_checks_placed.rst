@@ -50,7 +50,7 @@ flat timing, top             41 drivers partly annotated        runs (below)
 clock-path slew              4 and 41 drivers partly annotated  runs, no limit applies
 ===========================  =================================  =====================================
 
-The top's scan shift took 16 minutes in Icarus (2,088 cycles), the pipe's one minute.
+The top's scan shift took 13 to 16 minutes in Icarus (2,088 cycles), the pipe's one minute.
 
 Other results
 -------------
