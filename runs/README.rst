@@ -47,4 +47,6 @@ Top: six pipes, column stage in the merge, scan heads and transition limit  chai
                                                                             transition limit at the top, output ports
                                                                             buffered, area mapping at the top too
 Sector credits and the sustained rate (``sector_credits.rst``)             three sector credits per pipe
+Own checks on the placed levels (``own_checks_placed.rst``)                 scan outputs driven twice in ``place.v``
+                                                                            (open), netlist reset check on the pipe only
 ==========================================================================  ==========================================
