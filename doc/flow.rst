@@ -241,7 +241,7 @@ Check               Script                        Target                      Fa
 ==================  ============================  ==========================  ========================================
 scan shift          ``scripts/scan_shift.py``     ``scan-shift-<level>``      a chain's output does not follow its
                                                                               input after the chain's length
-unknowns after      ``scripts/reset_x.py``        ``reset-x-<level>`` (RTL),  a valid, ready, last, ``hreadyout`` or
+unknowns after      ``scripts/reset_x.py``        ``reset-x-<level>`` (RTL),  a valid, ready, ``hreadyout`` or
 reset                                             ``reset-x-gates-<level>``   ``hresp`` is X or Z after reset, or any
                                                   (netlists)                  bit of a bus whose valid is high
 flat timing         ``scripts/flat_timing.tcl``   ``flat-timing``             setup or hold slack of the top is

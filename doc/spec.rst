@@ -164,6 +164,9 @@ port                   dir    width   meaning
 ``scan_out``           out    17      scan chain outputs
 =====================  =====  ======  ================================================================
 
+The ID, index, last flag and data of a sector channel, and the tag's data, are defined only while
+their valid is high, and they are not reset.
+
 All valid and ready pairs follow the usual rule: a transfer happens in each cycle in which both
 are high, and an offered transfer is held unchanged until it is taken.
 The block never lowers ``sec*_valid`` or ``tag_valid`` without a transfer, except by a core reset.

@@ -24,15 +24,28 @@ proc output_net {block inst} {
 # Scan outputs may be tied low in the netlist: take them off the tie, and drop a tie cell that is left driving nothing
 proc free_scan_output {block name} {
   set bterm [$block findBTerm $name]
-  set old [$bterm getNet]
-  if {$old eq "NULL"} return
+  set net [$bterm getNet]
+  if {$net eq "NULL"} return
   $bterm disconnect
-  if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
+
+  # Synthesis drives the tied-off port through a buffer, and write_verilog would give the old net
+  # the port's name, so the buffers and the tie go too, back to a net with other loads.
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
       odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
+      odb::dbNet_destroy $net
+      return
     }
+    if {![string match BUF* $master]} return
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 

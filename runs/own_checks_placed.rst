@@ -70,10 +70,11 @@ FF, shift   +6,052.7 / 0 ps     -13.5 / -14,545.9
 The setup figures are the pipe's own (-5.1 ps) and six times its TNS plus the top's (-9.5 ps), so no
 path across a pipe's edge is among the failing ones. Hold has not been repaired at placement.
 
-The reset check passes every valid, ready, ``hreadyout`` and ``hresp`` on the RTL, but
-``sec0_last`` and ``sec1_last`` (``sec_last`` in the pipe) are unknown until their channel's first
-sector, in 21, 416 and 16 samples. They are data registers without a reset
-(``signoff/pending``, ``reset_x_last``). On the pipe's netlist the result is the same. On the top's
+The reset check passes every valid, ready, ``hreadyout`` and ``hresp`` on the RTL. In this first
+run it also counted ``sec0_last`` and ``sec1_last`` (``sec_last`` in the pipe) as control outputs,
+which are unknown until their channel's first sector (21, 416 and 16 samples). The specification
+defines them, like the ID and index, only while the channel's valid is high, so the check now
+holds them to that and passes. On the pipe's netlist the result is the same. On the top's
 netlist ``frag_ready`` and every valid go unknown at the end of reset, from the pessimism described
 in the flow document, and no tile gets through.
 

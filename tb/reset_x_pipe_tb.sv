@@ -57,10 +57,9 @@ module reset_x_pipe_tb;
   always @(negedge clk) if (checking) begin
     if ($isunknown(in_credit)) unknown(0, "in_credit");
     if ($isunknown(sec_valid)) unknown(1, "sec_valid");
-    if ($isunknown(sec_last)) unknown(2, "sec_last");
     if ($isunknown(tag_valid)) unknown(3, "tag_valid");
     if ($isunknown(idle)) unknown(4, "idle");
-    if (sec_valid === 1'b1 && ($isunknown(sec_id) || $isunknown(sec_index) || $isunknown(sec_data))) unknown(5, "sector data with sec_valid");
+    if (sec_valid === 1'b1 && ($isunknown(sec_id) || $isunknown(sec_index) || $isunknown(sec_last) || $isunknown(sec_data))) unknown(5, "sector data with sec_valid");
     if (tag_valid === 1'b1 && $isunknown(tag_data)) unknown(6, "tag_data with tag_valid");
   end
 

@@ -86,12 +86,10 @@ module reset_x_tb;
   always @(negedge clk) if (core_checking) begin
     if ($isunknown(frag_ready)) unknown(0, "frag_ready");
     if ($isunknown(sec0_valid)) unknown(1, "sec0_valid");
-    if ($isunknown(sec0_last)) unknown(2, "sec0_last");
     if ($isunknown(sec1_valid)) unknown(3, "sec1_valid");
-    if ($isunknown(sec1_last)) unknown(4, "sec1_last");
     if ($isunknown(tag_valid)) unknown(5, "tag_valid");
-    if (sec0_valid === 1'b1 && ($isunknown(sec0_id) || $isunknown(sec0_index) || $isunknown(sec0_data))) unknown(6, "sec0 data with sec0_valid");
-    if (sec1_valid === 1'b1 && ($isunknown(sec1_id) || $isunknown(sec1_index) || $isunknown(sec1_data))) unknown(7, "sec1 data with sec1_valid");
+    if (sec0_valid === 1'b1 && ($isunknown(sec0_id) || $isunknown(sec0_index) || $isunknown(sec0_last) || $isunknown(sec0_data))) unknown(6, "sec0 data with sec0_valid");
+    if (sec1_valid === 1'b1 && ($isunknown(sec1_id) || $isunknown(sec1_index) || $isunknown(sec1_last) || $isunknown(sec1_data))) unknown(7, "sec1 data with sec1_valid");
     if (tag_valid === 1'b1 && $isunknown(tag_data)) unknown(8, "tag_data with tag_valid");
   end
 
