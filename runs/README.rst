@@ -24,13 +24,20 @@ pipe, latest RTL        place      -5.1        -89.5       -7.3       not run   
 pipe, latest, shift     place      +8,630.5    0                      not run    not run
 top, latest RTL         place      -3.5        -9.5        +9.7       not run    not run   104,843 (77%)
 top, latest, shift      place      +6,157.7    0                      not run    not run
+pipe, three credits     place      -4.1        -107.9      -5.8       not run    not run   8,556 (53%)
+top, three credits      place      -7.1        -35.5       +8.5       not run    not run   104,031 (76%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
-The last four rows are the current figures: the same flow on the RTL that added assertion-only
+The rows ``latest RTL`` were the same flow on the RTL that added assertion-only
 reset flags to eight modules. The flags drive no logic, but ABC mapped the pipe to 41 more cells
 (27,496) and the top to 179 fewer (23,206), and the pipe came out one site wider (136.0 x 121.2 um,
 top 437.9 x 312.9 um). ``make ci-flow`` from an empty build folder gave the area-mapping pipe
 figures again (-5.4 ps, -29.4 ps) before that RTL change.
+
+The last two rows are the current placement: the RTL of commit ``a7689fe`` (three sector credits
+and the tie-buffer fix in the scan stitch), from ``make place-cce_pipe`` and ``make abstract place-cce``.
+The pipe has 28,395 placed cells and the top 37,264, against 30,748 before. The larger merge costs
+the top about 6,000 cells (one 269-bit register a pipe, its scan inverters and its input mux).
 
 Records:
 
