@@ -975,12 +975,24 @@ module cce_tb;
     #0;
     for (int t = 0; t < CASE_TILES; t++) begin
       if (class_mem[t] >= CLASSES) fail($sformatf("case tile %0d has class %0d", t, class_mem[t]));
-      class_tiles[class_mem[t]].push_back(t);
       if (sectors_of(t) == 9) raw_tiles.push_back(t);
       if (class_mem[t] inside {0, 1, 2, 4, 10, 11, 12} && sectors_of(t) <= 3) small_tiles.push_back(t);
     end
-    for (int c = 0; c < CLASSES; c++)
+
+    // Each class list is built whole and then assigned. Verilator 5.046 pushes onto an
+    // element of an array of queues through a temporary that it never reloads, so each
+    // list would also collect the tiles of every class before it.
+    for (int c = 0; c < CLASSES; c++) begin
+      int members [$];
+      members.delete();
+      for (int t = 0; t < CASE_TILES; t++) if (int'(class_mem[t]) == c) members.push_back(t);
+      class_tiles[c] = members;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
       if (class_tiles[c].size() == 0) fail($sformatf("no case tile of class %0d", c));
+      foreach (class_tiles[c][i])
+        if (int'(class_mem[class_tiles[c][i]]) != c) fail($sformatf("bench: case tile %0d listed in class %0d", class_tiles[c][i], c));
+    end
 
     steps::power_up();
     case (test_name)
