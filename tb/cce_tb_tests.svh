@@ -336,6 +336,27 @@ static task same_cycle_clear();
   end
 endtask
 
+// Counts past 16 bits. A loose beat is accepted in every cycle while one
+// sector waits at the blocked channels, so FRAMING_ERRORS and OUTPUT_STALLS
+// both pass 65,536.
+static task long_count();
+  logic [31:0] value;
+  quiesce();
+  write_ok(REG_FRAMING_ERRORS, 32'h0);
+  write_ok(REG_OUTPUT_STALLS, 32'h0);
+  set_ready(0, 0, 100);
+  send_tile(class_tiles[0][0]);
+  repeat (66000) send_loose_beat();
+  while (beat_queue.size() > 0 || have_current) @(posedge clk);
+  read_ok(REG_FRAMING_ERRORS, value);
+  if (value < 32'h0001_0000) fail($sformatf("FRAMING_ERRORS reads %0d after 66000 loose beats", value));
+  read_ok(REG_OUTPUT_STALLS, value);
+  if (value < 32'h0001_0000) fail($sformatf("OUTPUT_STALLS reads %0d after a sector waited 66000 cycles", value));
+  set_ready(100, 100, 100);
+  quiesce();
+  check_registers();
+endtask
+
 static task test_ahb();
   logic [31:0] value;
   logic [31:0] saved [COUNTERS];
@@ -482,6 +503,8 @@ static task test_ahb();
     join
   end
   set_ready(100, 100, 100);
+
+  long_count();
 endtask
 
 // ---------------------------------------------------------------------
