@@ -59,6 +59,13 @@ module cce_scoreboard (
   longint tiles_done = 0;
   longint sectors_done = 0;
 
+  // Channel choice of first sectors. A multi-sector tile is open on its channel from its
+  // first sector's offer until its last sector's offer.
+  int     open_tiles [2];
+  int     ready_run = 0;
+  longint end_cycle [MAX_PIPES];
+  int     end_channel [MAX_PIPES];
+
   // Previous cycle, for the hold rule
   bit           prev_valid [3];
   bit           prev_ready [3];
@@ -74,11 +81,17 @@ module cce_scoreboard (
       first_offer[i] = -1;
       tag_cycle[i]   = -1;
     end
-    for (int p = 0; p < MAX_PIPES; p++) pipe_activity[p] = 0;
+    for (int p = 0; p < MAX_PIPES; p++) begin
+      pipe_activity[p] = 0;
+      end_cycle[p] = -100;
+      end_channel[p] = 0;
+    end
     for (int c = 0; c < 3; c++) begin
       prev_valid[c] = 0;
       prev_ready[c] = 0;
     end
+    open_tiles[0] = 0;
+    open_tiles[1] = 0;
   end
 
   // Expected tiles
@@ -146,11 +159,15 @@ module cce_scoreboard (
       pipe_queue[p].delete();
       tag_queue[p].delete();
       pipe_activity[p] = cycle;
+      end_cycle[p] = -100;
     end
     for (int c = 0; c < 3; c++) begin
       prev_valid[c] = 0;
       prev_ready[c] = 0;
     end
+    open_tiles[0] = 0;
+    open_tiles[1] = 0;
+    ready_run = 0;
   endfunction
 
   // STATUS rules
@@ -191,6 +208,28 @@ module cce_scoreboard (
     return -1;
   endfunction
 
+  // First sector rules
+  // A sector is offered when it first shows at a channel head. Once both
+  // channels have been ready for two cycles, each output buffer holds at most
+  // its head, so a sector offered now left its column stage in the previous
+  // cycle and the open counts are those the merge chose by. A first sector
+  // whose pipe's previous tile ended in the previous cycle must take that
+  // tile's channel in any case, since it left its column stage then or earlier.
+  function automatic void check_first(longint cycle, int c, int p, bit offered [2], logic [3:0] index [2]);
+    int preferred;
+    if (end_cycle[p] == cycle - 1) begin
+      if (end_channel[p] != c)
+        fail($sformatf("first sector of ID %0d (pipe %0d) on channel %0d, its pipe's previous tile ended on channel %0d in the cycle before",
+                       pipe_queue[p][0].id, p, c, end_channel[p]));
+      return;
+    end
+    if (ready_run < 2) return;
+    preferred = open_tiles[1] < open_tiles[0] ? 1 : 0;
+    if (c != preferred && !(offered[preferred] && index[preferred] != 0))
+      fail($sformatf("first sector of ID %0d (pipe %0d) on channel %0d with %0d open tiles on channel 0 and %0d on channel 1, and channel %0d took no later sector",
+                     pipe_queue[p][0].id, p, c, open_tiles[0], open_tiles[1], preferred));
+  endfunction
+
   // One sampled cycle
   // Both channels are matched against the pipe heads as they stood at the
   // start of the cycle, and the tag before either, so a tag in the cycle of
@@ -203,11 +242,13 @@ module cce_scoreboard (
     logic         last [2];
     logic [255:0] data [2];
     int           head [2];
+    bit           offered [2];
 
     valid[0] = sec0_valid; ready[0] = sec0_ready; id[0] = sec0_id; index[0] = sec0_index;
     last[0]  = sec0_last;  data[0]  = sec0_data;
     valid[1] = sec1_valid; ready[1] = sec1_ready; id[1] = sec1_id; index[1] = sec1_index;
     last[1]  = sec1_last;  data[1]  = sec1_data;
+    for (int c = 0; c < 2; c++) offered[c] = valid[c] && !(prev_valid[c] && !prev_ready[c]);
 
     // Hold rule
     if (!allow_drop) begin
@@ -277,6 +318,15 @@ module cce_scoreboard (
       end
     end
 
+    for (int c = 0; c < 2; c++)
+      if (offered[c] && index[c] == 0) check_first(cycle, c, head[c], offered, index);
+    for (int c = 0; c < 2; c++) begin
+      if (offered[c] && pipe_queue[head[c]][0].sectors > 1) begin
+        if (index[c] == 0) open_tiles[c]++;
+        if (last[c]) open_tiles[c]--;
+      end
+    end
+
     for (int c = 0; c < 2; c++) begin
       if (valid[c] && ready[c]) begin
         int p;
@@ -286,6 +336,8 @@ module cce_scoreboard (
         sectors_done++;
         if (last[c]) begin
           tile_t t;
+          end_cycle[p] = cycle;
+          end_channel[p] = c;
           t = pipe_queue[p].pop_front();
           t.last_cycle = cycle;
           tag_queue[p].push_back(t);
@@ -304,6 +356,7 @@ module cce_scoreboard (
     prev_valid[2] = tag_valid;
     prev_ready[2] = tag_ready;
     prev_tag      = tag_data;
+    ready_run = ready[0] && ready[1] ? ready_run + 1 : 0;
   endfunction
 
   function automatic string summary();
