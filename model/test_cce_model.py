@@ -324,12 +324,14 @@ def test_case_classes(fresh_cases):
     sectors = read_memh(fresh_cases / "sectors.memh")
     tags = read_memh(fresh_cases / "tags.memh")
     classes = read_memh(fresh_cases / "classes.memh")
-    assert len(beats) == 4 * 512 and len(sectors) == 9 * 512 and len(tags) == len(classes) == 512
+    total = make_cases.TILE_COUNT
+    assert len(beats) == 4 * total and len(sectors) == 9 * total and len(tags) == len(classes) == total
 
     expected_order = [number for number, _, count, _, _ in make_cases.CLASSES for _ in range(count)]
     assert classes == expected_order
 
-    for index in range(512):
+    edges = set()
+    for index in range(total):
         tile_beats = beats[4 * index:4 * index + 4]
         tile = model.beats_to_tile(tile_beats)
         info = model.analyse(tile)
@@ -366,3 +368,23 @@ def test_case_classes(fresh_cases):
             assert info["length"] == 257 and info["sectors"] == 2
         if kind == 12:
             assert max(counts) <= 2 and not info["raw"]
+        if kind == 13:
+            width = info["widths"][0][0]
+            assert info["widths"] == [[width] * 4 for _ in range(4)] and not info["raw"]
+            deciders = set()
+            for pixel in range(1, 16):
+                slots = tile[pixel][0]
+                for slot in range(counts[pixel]):
+                    predicted = model.prediction(tile[0][0], counts[0], slot)
+                    for channel in range(4):
+                        value = model.residual(model.channel(slots[slot], channel),
+                                               model.channel(predicted, channel))
+                        if value:
+                            assert model.bits_needed(value) == width
+                            deciders.add(pixel % 4)
+                            edges.add((pixel % 4, 4 * slot + channel, value))
+            assert len(deciders) == 1
+    # every position, pair and top magnitude bit, with both signs, and -1
+    expected = {(position, field, value) for position in range(4) for field in range(16)
+                for value in [-1] + [sign * (1 << top) - (sign < 0) for top in range(7) for sign in (1, -1)]}
+    assert edges == expected

@@ -26,8 +26,8 @@ package cce_tb_pkg;
   localparam int CNT_OUT_STALL = 7;
   localparam int COUNTERS      = 8;
 
-  localparam int CASE_TILES = 512;
-  localparam int CLASSES    = 13;
+  localparam int CASE_TILES = 572;
+  localparam int CLASSES    = 14;
 
   // AHB-Lite encodings
   localparam logic [1:0] HTRANS_IDLE   = 2'b00;
