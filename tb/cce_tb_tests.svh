@@ -983,9 +983,30 @@ endtask
 // ---------------------------------------------------------------------
 // Random traffic
 // ---------------------------------------------------------------------
+// Every case tile through every pipe. Pass k starts k pipes after the first
+// pass, so tile t goes to pipe t + k after the first pass's pipe.
+static task every_pipe();
+  int sent;
+  quiesce();
+  set_ready(100, 100, 100);
+  sent = 0;
+  for (int pass = 0; pass < pipes; pass++) begin
+    while (sent % pipes != pass) begin
+      send_tile(pick(small_tiles));
+      sent++;
+    end
+    for (int t = 0; t < CASE_TILES; t++) begin
+      send_tile(t);
+      sent++;
+    end
+  end
+  drain();
+endtask
+
 static task test_random();
   bit          done;
   logic [31:0] value;
+  every_pipe();
   done = 0;
   fork
     begin
