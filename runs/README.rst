@@ -46,7 +46,9 @@ Pipe: shift mode at placement                                               scan
 Top: six pipes, column stage in the merge, scan heads and transition limit  chains start and end at the east edge,
                                                                             transition limit at the top, output ports
                                                                             buffered, area mapping at the top too
-Sector credits and the sustained rate (``sector_credits.rst``)             three sector credits per pipe
+Sector credits and the sustained rate (``sector_credits.rst``)              three sector credits per pipe
 Own checks on the placed levels (``own_checks_placed.rst``)                 scan outputs driven twice in ``place.v``
                                                                             (open), netlist reset check on the pipe only
+Mutant survivors (``mutant_survivors.rst``)                                 three new bench tests, three survivors that
+                                                                            no test can catch
 ==========================================================================  ==========================================
