@@ -41,8 +41,9 @@ A tile's tag is offered only after its last sector has been accepted, and every 
 offered once.
 Tags of one pipe's tiles leave in the order in which those tiles were accepted at the input.
 
-Latency, for a tile that finds the block idle and the channels ready, is 23 cycles from the cycle
-its last beat is accepted to the cycle its first sector is offered, 24 at most.
+Latency, for a tile that finds the block idle and the channels ready, is 14 to 23 cycles from the
+cycle its last beat is accepted to the cycle its first sector is offered, depending on the tile,
+and 24 at most.
 
 Meeting points
 --------------

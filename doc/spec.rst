@@ -275,9 +275,11 @@ Packer (``cce_packer``)
   Only the offset add is in the loop; the shifter works from the registered offset.
 
 Sector output (``cce_sector_out``)
-  Writes closed sectors into the sector buffer and keeps a FIFO of 16 tile descriptors (ID,
-  sector count, tag).
-  When the buffer holds 64 sectors or the FIFO 16 tiles, the packer and pass two stall.
+  Writes closed sectors into the sector buffer and keeps the tags of up to eight tiles in a
+  queue (the tag holds the ID and the sector count).
+  Before pass one hands a tile to pass two it reserves nine buffer entries and one queue entry,
+  and the entries that the tile did not use come back with its tag, so pass two waits while
+  fewer than nine entries or no queue entry is free.
   It sends sectors in order, each as a one-cycle ``sec_valid`` pulse with its ID, index and last
   flag, while it holds a sector credit.
   It starts with three credits and regains one with each ``sec_credit`` pulse.
