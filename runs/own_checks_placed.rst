@@ -34,11 +34,13 @@ drives the port directly, so the buffer stays, driving a net that still has the 
 ``write_verilog`` then writes that net as the port. In the database the buffers only drive nothing,
 but every tool that reads ``place.v`` sees a short. The sta checks see the same fault as drivers
 with only some of their parasitics, 4 in the pipe and 41 at the top (the 17 top buffers and the 4
-in each pipe), and refuse to time. The stitch should remove the buffers from the tie as well. The
-flow is not changed here, and the fault stands in ``signoff/pending`` under ``scan_out_ties``.
+in each pipe), and refuse to time. The stitch now removes the buffers from the tie as well
+(``free_scan_output`` in ``flow/stitch_scan.tcl``). Placed again with that fix (commit ``a7689fe``),
+all 4 chains of the pipe and all 17 of the top flush in ``make scan-shift-cce_pipe`` and
+``make scan-shift-cce``, on the netlists as written.
 
-With the buffers taken out of copies of the netlists (4 in the pipe, 17 at the top), every chain
-flushes:
+Before the fix, with the buffers taken out of copies of the netlists (4 in the pipe, 17 at the
+top), every chain flushed as well:
 
 ===========================  =================================  =====================================
 Check                        ``place.v``                        buffers taken out
