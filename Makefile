@@ -137,3 +137,4 @@ clean-top:
 	rm -rf $(TOP)
 include ci.mk
 include checks.mk
+include signoff.mk

@@ -180,6 +180,9 @@ Every fix below is in the specification, and no requirement was eased.
      - None in the design. Six pipes are specified to sustain six tiles per 32 cycles, which
        holds with margin. The run now measures after 640 tiles, and the shortfall against the
        eight-pipe rate is listed as an open item.
+       Pass two holds every raw tile one cycle at its start for a three-slot header that raw
+       tiles do not send, which is one of the 25 cycles. Dropping that hold touches pass two's
+       read-ahead and has not been done.
      - ``test=workload`` (``FIGURE tiles_per_32_cycles``)
    * - 23
      - With two sector credits and a credit loop of five cycles (case 18), a pipe sends 0.4
