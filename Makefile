@@ -28,6 +28,7 @@ LIBERTY_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_[SFT][S
 run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
 
 .PHONY: all lib pins synth synth-pipe synth-top outline pipe top floorplan-% power-% scan-% place-% shift-% \
+        cts-% grt-% route-% final-% gds-% \
         abstract picture picture-pipe picture-top check-floorplan-% ci-flow early test clean-pipe clean-top
 
 all: pipe
@@ -85,19 +86,52 @@ $(BUILD)/%/place.odb: $(BUILD)/%/scan.odb flow/stages/place.tcl flow/stitch_scan
 	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $(BUILD)/$*/place_cells.rpt || { cat $(BUILD)/$*/place_cells.rpt; exit 1; }
 	head -9 $(BUILD)/$*/place_cells.rpt
 
+# Clock tree, global and detailed route, fill and the final views, each from the previous stage
+cts-%: $(BUILD)/%/cts.odb ;
+grt-%: $(BUILD)/%/grt.odb ;
+route-%: $(BUILD)/%/route.odb ;
+final-%: $(BUILD)/%/final.odb ;
+gds-%: $(BUILD)/%/final.gds ;
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/stages/cts.tcl flow/%/clock.tcl
+	$(call run_openroad,$*,flow/stages/cts.tcl,cts)
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/stages/grt.tcl
+	$(call run_openroad,$*,flow/stages/grt.tcl,grt)
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/stages/route.tcl
+	$(call run_openroad,$*,flow/stages/route.tcl,route)
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc: $(BUILD)/%/route.odb flow/stages/final.tcl
+	$(call run_openroad,$*,flow/stages/final.tcl,final)
+	$(PYTHON) scripts/count_cells.py $(BUILD)/$*/final.v --approved $(LIB)/approved_cells.txt \
+	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $(BUILD)/$*/final_cells.rpt || { cat $(BUILD)/$*/final_cells.rpt; exit 1; }
+	head -9 $(BUILD)/$*/final_cells.rpt
+
+# GDS from the final DEF, with the kit's cells and, at the top, the routed pipe merged in
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(TOP)/final.gds: BLOCK_LEFS := $(PIPE)/cce_pipe.lef
+$(TOP)/final.gds: BLOCK_GDS := cce_pipe=$(PIPE)/final.gds
+$(TOP)/final.gds: $(PIPE)/final.gds $(PIPE)/cce_pipe.lef
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/stream_gds.py
+	$(KLAYOUT) -b -r scripts/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$< -rd top=$* \
+	  -rd lefs="$(CELL_LEFS) $(BLOCK_LEFS)" -rd gds="$(CELL_GDS)" -rd blocks="$(BLOCK_GDS)" \
+	  -rd allow_empty='fakeram7_.*' -rd out=$@ 2>&1 | tee $(BUILD)/$*/gds.log
+
 # Scan shift timing of a placed level, with the shift-mode constraints
 shift-%: $(BUILD)/%/reports/shift.timing.rpt ;
 $(BUILD)/%/reports/shift.timing.rpt: $(BUILD)/%/place.odb flow/stages/shift.tcl
 	$(call run_openroad,$*,flow/stages/shift.tcl,shift)
 
-# The top places against the placed pipe's abstract and timing views
+# The top places against the routed pipe's abstract and timing views
 $(TOP)/floorplan.odb: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib
 # and shares its chains out by the lengths that the pipe's stitching wrote
 $(TOP)/place.odb: $(PIPE)/place.odb
+# Its tree is balanced against the pipe's insertion delay at each corner
+$(TOP)/cts.odb: $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
 abstract: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
-$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib: $(PIPE)/place.odb flow/stages/abstract.tcl
+$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib: $(PIPE)/final.odb flow/stages/abstract.tcl
 	CORNER=SS $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_SS)
-$(PIPE)/cce_pipe_%.lib: $(PIPE)/place.odb flow/stages/abstract.tcl
+$(PIPE)/cce_pipe_%.lib: $(PIPE)/final.odb flow/stages/abstract.tcl
 	CORNER=$* $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_$*)
 
 pipe: $(PIPE)/place.odb picture-pipe

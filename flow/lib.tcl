@@ -88,14 +88,33 @@ proc read_constraints {} {
   read_sdc constraints/$level.sdc
 }
 
-proc load_stage {stage {corners SS}} {
+# Wire parasitics of a stage: placement or global_routing estimates, or extracted from the routed wires
+proc stage_parasitics {source} {
+  global platform_dir
+  if {$source eq "extracted"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -$source
+  }
+}
+
+# After the clock tree the port delays count from the registers' mean arrival, which the SDC measures
+# as it is read, so the wires are estimated first.
+proc load_stage {stage {corners SS} {parasitics placement}} {
   global level_dir
   read_physical_views
   read_timing_views $corners
   read_db $level_dir/$stage.odb
   apply_dont_use
-  read_constraints
-  set_wire_parasitics
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_wire_parasitics
+    stage_parasitics $parasitics
+    read_constraints
+  } else {
+    read_constraints
+    set_wire_parasitics
+  }
 }
 
 proc save_stage {stage} {
@@ -194,4 +213,197 @@ proc report_stage {stage} {
   close $file
   puts "stage $stage: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst setup slack, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total negative slack"
   report_design_area
+}
+
+# Clock arrival at a pin, in ps (latest rise)
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} { return "" }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Register clock pins, macros left out
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[ord::get_db] findMaster [[[$pin instance] cell] name]]
+    if {$master ne "NULL" && [$master isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [register_clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc write_stage_outputs {stage} {
+  global level_dir level
+  write_def $level_dir/$stage.def
+  write_verilog $level_dir/$stage.v
+  write_sdc -no_timestamp $level_dir/$stage.sdc
+  puts "stage: wrote $level_dir/$stage.def, $stage.v and $stage.sdc"
+}
+
+# Clock pins of the macros whose masters are named, taken off their nets: {instance net} pairs
+proc detach_macro_clocks {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $master]} continue
+    set iterm [$inst findITerm [dict get $masters $master pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $iterm disconnect
+    lappend detached [list [$inst getName] [$net getName]]
+  }
+  puts "cts: [llength $detached] macro clock pins detached"
+  return $detached
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# A buffer that the clock port reaches through buffers alone, with no clock gate on the way
+proc ungated_clock_buffer {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $::clock_buffers} { return 0 }
+  }
+}
+
+# Each detached macro clock pin gets its own buffer next to the driver of a tree net, so the long
+# wire to the macro hangs on the new buffer and not on the tree. The net is the one whose arrival
+# puts the pin its lead ahead of the registers' mean, and the choice is corrected three times by the
+# arrival measured at the pin.
+proc hang_macro_clocks {detached register_arrival} {
+  global early_macro_masters macro_clock_buffer macro_clock_buffer_delay
+  set block [ord::get_db_block]
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_buffers} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/Y"]
+    if {$pin eq "NULL" || ![sta::is_clock $pin] || ![ungated_clock_buffer $inst]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    lappend sources [list [$net getName] $arrival {*}[iterm_location $output]]
+  }
+
+  set hung {}
+  foreach pair $detached {
+    lassign $pair inst_name root_net_name
+    set inst [$block findInst $inst_name]
+    set term [dict get $early_macro_masters [[$inst getMaster] getName] pin]
+    set target [expr {$register_arrival - [macro_clock_lead $inst]}]
+    lassign [iterm_location [$inst findITerm $term]] x y
+    set sources_here [concat $sources [list [list $root_net_name 0.0 {*}[macro_clock_port_location $root_net_name]]]]
+    set source [closest_clock_source $sources_here [expr {$target - $macro_clock_buffer_delay}] $x $y]
+    lassign $source net_name arrival sx sy
+    connect_pin $net_name $inst_name/$term
+    estimate_parasitics -placement
+    set index [llength $hung]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [sta::find_pin $inst_name/$term]] \
+      -location [list $sx $sy] -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+    estimate_parasitics -placement
+    set buffer [[[[[$block findInst $inst_name] findITerm $term] getNet] getFirstOutput] getInst]
+    lappend hung [list $inst_name $term $target $source [$buffer getName] $sources_here]
+  }
+
+  foreach round {1 2 3} {
+    foreach entry $hung {
+      lassign $entry inst_name term target source buffer sources_here
+      set arrival [clock_arrival [sta::find_pin $inst_name/$term]]
+      set extra [expr {$arrival - [lindex $source 1]}]
+      if {abs($arrival - $target) < 5.0} continue
+      lassign [iterm_location [[$block findInst $inst_name] findITerm $term]] x y
+      set better [closest_clock_source $sources_here [expr {$target - $extra}] $x $y]
+      if {[lindex $better 0] eq [lindex $source 0]} continue
+      disconnect_pin [lindex $source 0] $buffer/A
+      connect_pin [lindex $better 0] $buffer/A
+      [$block findInst $buffer] setLocation [ord::microns_to_dbu [lindex $better 2]] [ord::microns_to_dbu [lindex $better 3]]
+      estimate_parasitics -placement
+      lset hung [lsearch -exact -index 0 $hung $inst_name] 3 $better
+    }
+  }
+
+  foreach entry $hung {
+    lassign $entry inst_name term target source
+    puts [format "cts: %s/%s on %s (%.1f ps at its driver), %.1f ps against a target of %.1f ps" $inst_name $term \
+      [lindex $source 0] [lindex $source 1] [clock_arrival [sta::find_pin $inst_name/$term]] $target]
+  }
+}
+
+# The tree net nearest an arrival, counting 0.3 ps for each micron from its driver to the pin
+proc closest_clock_source {sources arrival x y} {
+  set best ""
+  foreach source $sources {
+    lassign $source net_name time sx sy
+    set cost [expr {abs($time - $arrival) + 0.3 * (abs($sx - $x) + abs($sy - $y))}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $source
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc macro_clock_port_location {net_name} {
+  set bterm [lindex [[[ord::get_db_block] findNet $net_name] getBTerms] 0]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# Insertion delay, skew and macro clock arrivals, to the log and to reports/NAME.clock.rpt
+proc report_clock_tree {name} {
+  global report_dir early_macro_masters
+  set arrivals {}
+  foreach pin [register_clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set lines [list [format "registers: %d, arrival min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $early_macro_masters $master]} continue
+    set pin [sta::find_pin "[$inst getName]/[dict get $early_macro_masters $master pin]"]
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} { set arrival nan }
+    lappend lines [format "macro %s: arrival %.1f ps, %.1f ps ahead of the mean" [$inst getName] $arrival \
+      [expr {$mean - $arrival}]]
+  }
+  with_output_to_variable skew { report_clock_skew -setup -digits 1; report_clock_skew -hold -digits 1 }
+  set file [open $report_dir/$name.clock.rpt w]
+  puts $file [join $lines "\n"]
+  puts $file $skew
+  close $file
+  foreach line $lines { puts "$name: $line" }
+  puts $skew
 }

@@ -4,7 +4,8 @@ design = "designs/cce.json"
 # Implementation
 [files]
 synth = "build/cce/synth.v"
-odb = "build/cce/place.odb"
+odb = "build/cce/final.odb"
+gds = "build/cce/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,10 +29,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
-# The placed pipe, by its abstract and one timing view a corner
+# The routed pipe, by its abstract, its GDS and one timing view a corner
 [[macro]]
 name = "cce_pipe"
 lef = "build/cce_pipe/cce_pipe.lef"
+gds = "build/cce_pipe/final.gds"
 lib = { slow = "build/cce_pipe/cce_pipe_SS.lib", typical = "build/cce_pipe/cce_pipe_TT.lib", fast = "build/cce_pipe/cce_pipe_FF.lib" }
 
 [[inserted]]

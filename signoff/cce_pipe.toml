@@ -4,7 +4,8 @@ design = "designs/cce_pipe.json"
 # Implementation
 [files]
 synth = "build/cce_pipe/synth.v"
-odb = "build/cce_pipe/place.odb"
+odb = "build/cce_pipe/final.odb"
+gds = "build/cce_pipe/final.gds"
 
 [[mode]]
 name = "func"

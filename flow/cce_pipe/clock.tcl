@@ -3,8 +3,15 @@
 # LVT tree on M5, where the platform's default estimate of 51 ohm/um is far off
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_layers M4-M6
 
 # The array clock pins hang on an early branch of the register tree, about 65 ps ahead of the
 # registers, so that their 50 ps hold needs few buffers on the 864 array inputs.
-set array_clock_lead_ps 65
+set early_macro_masters {
+  fakeram7_64x256 {pin clk}
+  fakeram7_64x28 {pin clk}
+}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer_delay 20
+proc macro_clock_lead {inst} {
+  return 65.0
+}

@@ -16,9 +16,18 @@ set buffer_output_ports 0
 # Repair stops short of 70% of the core, arrays included
 set repair_max_utilization 70
 
-# Routing
+# Hold repair keeps a margin for the flat timing at the top, which read hold inside a block 4 to
+# 6 ps worse than the block alone
+set hold_margin 8
+
+# Routing, signals on M2 to M6 and the clock on M4 to M6
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_routing_layers M4-M6
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# Plain fillers only, since decaps after routing can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Pins on the south edge, every other M5 track
 set pin_layer M5

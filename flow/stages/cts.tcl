@@ -1,0 +1,41 @@
+# Clock tree, macro clocks on early branches, timing repair after the tree
+source flow/lib.tcl
+source flow/$level/setup.tcl
+source flow/$level/clock.tcl
+load_stage place
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
+
+# Macro clock pins off the net, so the tree builder balances the registers alone
+set detached [detach_macro_clocks $early_macro_masters]
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_arrival [mean_register_arrival]
+puts "cts: mean register arrival [format %.1f $register_arrival] ps"
+hang_macro_clocks $detached $register_arrival
+estimate_parasitics -placement
+
+# The SDC again, now with its port delays against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree cts_tree
+
+repair_design
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+set cells_setup [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+set cells_hold [llength [[ord::get_db_block] getInsts]]
+puts "cts: [expr {$cells_setup - $cells_before}] cells from setup repair, [expr {$cells_hold - $cells_setup}] hold buffers"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints cts
+report_clock_tree cts
+report_stage cts
+save_stage cts

@@ -1,0 +1,33 @@
+# Global route, repair on the routed wires, antenna check
+source flow/lib.tcl
+source flow/$level/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $report_dir/grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_design.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_repair_timing.congestion.rpt
+
+check_placement -verbose
+# The kit's technology LEF has no antenna rules and no diode cell, so this only reports
+check_antennas -report_file $report_dir/grt.antenna.rpt
+estimate_parasitics -global_routing
+check_constraints grt
+report_stage grt
+save_stage grt
