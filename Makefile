@@ -29,7 +29,7 @@ run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(
 
 .PHONY: all lib pins synth synth-pipe synth-top outline pipe top floorplan-% power-% scan-% place-% shift-% \
         cts-% grt-% route-% final-% gds-% \
-        abstract picture picture-pipe picture-top check-floorplan-% ci-flow early test clean-pipe clean-top
+        abstract picture picture-pipe picture-top picture-routed bumps check-floorplan-% ci-flow early test clean-pipe clean-top
 
 all: pipe
 
@@ -143,6 +143,16 @@ picture-pipe: $(PIPE)/place.png
 picture-top: $(TOP)/place.png
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/stages/picture.tcl scripts/layout_picture.py
 	$(call run_openroad,$*,flow/stages/picture.tcl,picture)
+
+# Supply bump sites of the top for its sign-off configuration (power.sources)
+bumps: $(TOP)/bump_sources.toml
+$(TOP)/bump_sources.toml: $(TOP)/power.odb scripts/bump_sources.tcl
+	LEVEL=cce $(OPENROAD) -no_init -exit scripts/bump_sources.tcl 2>&1 | tee $(TOP)/bumps.log
+
+# Pictures of the routed levels, drawn from their GDS
+picture-routed: $(PIPE)/final.png $(TOP)/final.png
+$(BUILD)/%/final.png: $(BUILD)/%/final.gds scripts/gds_picture.py
+	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@
 
 check-floorplan-%: $(BUILD)/%/place.odb
 	LEVEL=$* $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log

@@ -407,3 +407,84 @@ proc report_clock_tree {name} {
   foreach line $lines { puts "$name: $line" }
   puts $skew
 }
+
+# Buffers after the clock port, which move the registers later where a macro's lead is longer
+# than the tree ahead of them. Returns the registers' new mean arrival.
+proc delay_register_tree {detached register_arrival} {
+  global macro_clock_buffer_delay clock_delay_buffer clock_delay_step
+  set block [ord::get_db_block]
+  set lead 0.0
+  foreach pair $detached {
+    set lead [expr {max($lead, [macro_clock_lead [$block findInst [lindex $pair 0]]])}]
+  }
+  set needed [expr {$lead + $macro_clock_buffer_delay + 2 * $clock_delay_step - $register_arrival}]
+  if {$needed <= 0} { return $register_arrival }
+  set root_net [lindex $detached 0 1]
+  set location [macro_clock_port_location $root_net]
+  set count [expr {int(ceil($needed / $clock_delay_step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_buffer -net $root_net -location $location \
+      -buffer_name clock_delay_$index -net_name clock_delay_$index
+  }
+  estimate_parasitics -placement
+  set arrival [mean_register_arrival]
+  puts [format "cts: %d buffers after the clock port move the registers from %.1f to %.1f ps" $count \
+    $register_arrival $arrival]
+  return $arrival
+}
+
+# Global-route use of the horizontal tracks across vertical cuts, one a gcell column from x0 to x1,
+# counted over the rows from y0 to y1. The busiest cut goes to the log, every cut to reports/NAME.cut.rpt.
+proc report_cut_usage {name x0 x1 y0 y1} {
+  global report_dir min_routing_layer max_routing_layer
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set first [[$tech findLayer $min_routing_layer] getRoutingLevel]
+  set last [[$tech findLayer $max_routing_layer] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $first && $level <= $last && [$layer getDirection] eq "HORIZONTAL"} { lappend layers $layer }
+  }
+  set rows {}
+  for {set j 0} {$j < [llength $ys]} {incr j} {
+    set y [ord::dbu_to_microns [lindex $ys $j]]
+    if {$y >= $y0 && $y < $y1} { lappend rows $j }
+  }
+  set file [open $report_dir/$name.cut.rpt w]
+  puts $file "x (um)  [join [lmap layer $layers {format "%-18s" "[$layer getName] use/capacity"}] { }]  total  overflow"
+  set busiest {}
+  for {set i 0} {$i < [llength $xs]} {incr i} {
+    set x [ord::dbu_to_microns [lindex $xs $i]]
+    if {$x < $x0 || $x > $x1} continue
+    set fields {}
+    set use_sum 0.0
+    set capacity_sum 0.0
+    set overflow 0.0
+    foreach layer $layers {
+      set use 0.0
+      set capacity 0.0
+      foreach j $rows {
+        set cell_use [$grid getUsage $layer $i $j]
+        set cell_capacity [$grid getCapacity $layer $i $j]
+        set use [expr {$use + $cell_use}]
+        set capacity [expr {$capacity + $cell_capacity}]
+        set overflow [expr {$overflow + max(0.0, $cell_use - $cell_capacity)}]
+      }
+      lappend fields [format "%-18s" [format "%.0f/%.0f" $use $capacity]]
+      set use_sum [expr {$use_sum + $use}]
+      set capacity_sum [expr {$capacity_sum + $capacity}]
+    }
+    set line [format "%7.2f  %s  %.0f/%.0f (%.0f%%)  %.0f" $x [join $fields { }] $use_sum $capacity_sum \
+      [expr {$capacity_sum > 0 ? 100.0 * $use_sum / $capacity_sum : 0}] $overflow]
+    puts $file $line
+    if {$busiest eq "" || $use_sum > [lindex $busiest 0]} { set busiest [list $use_sum $line] }
+  }
+  close $file
+  puts "$name: busiest cut from y $y0 to $y1 um, between x $x0 and $x1 um:"
+  puts "$name: x (um)  [join [lmap layer $layers {format "%-18s" "[$layer getName] use/capacity"}] { }]  total  overflow"
+  puts "$name: [lindex $busiest 1]"
+}

@@ -24,9 +24,28 @@ set buffer_output_ports 1
 # Repair limit of the whole core, pipes included, which only the strip's rows can take
 set repair_max_utilization 95
 
-# Routing
+# Hold repair margin, as in the pipe
+set hold_margin 8
+
+# Routing: signals on M2 to M7, the clock on M4 to M7; M8 and M9 carry only the supply mesh
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_routing_layers M4-M7
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Strip cuts whose track use global routing reports: each half's side of the centre, from the inner
+# column's edge, and the whole strip. The strip holds the fragment bus, the column sector buses and the tags.
+lassign $pipe_die_area pipe_left pipe_bottom pipe_width
+set die_centre [expr {[lindex $die_area 2] / 2.0}]
+set west_inner_edge [expr {$first_pipe_x + $pipe_width + $channel}]
+set east_inner_edge [expr {$first_pipe_x + 2 * ($pipe_width + $channel)}]
+set congestion_cuts [list \
+  strip_west $west_inner_edge $die_centre 0 $strip_top \
+  strip_east $die_centre $east_inner_edge 0 $strip_top \
+  strip 0 [lindex $die_area 2] 0 $strip_top]
+
+# Plain fillers only, since decaps after routing can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Pins: the wide buses on the south edge on M5, AHB-Lite on the west and scan on the east on M4
 set pin_layer M5
@@ -76,7 +95,8 @@ proc define_power_grid {} {
   # V6 cuts at the deck's 45 nm spacing
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
-  add_pdn_connect -grid core -layers {M8 M9}
+  # The same for V8, whose default array fails the GDS wire check
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # Pipes: their M6 supply pins meet the M7 straps
   define_pdn_grid -name pipes -voltage_domains CORE -macro -cells cce_pipe -halo {0 0 0 0}

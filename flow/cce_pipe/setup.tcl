@@ -25,6 +25,7 @@ set min_routing_layer M2
 set max_routing_layer M6
 set clock_routing_layers M4-M6
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set congestion_cuts {}
 
 # Plain fillers only, since decaps after routing can break spacing to the wires
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

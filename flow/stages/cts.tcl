@@ -14,6 +14,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set register_arrival [mean_register_arrival]
+if {[info exists clock_delay_buffer]} {
+  set register_arrival [delay_register_tree $detached $register_arrival]
+}
 puts "cts: mean register arrival [format %.1f $register_arrival] ps"
 hang_macro_clocks $detached $register_arrival
 estimate_parasitics -placement

@@ -9,6 +9,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 global_route -congestion_report_file $report_dir/grt.congestion.rpt -verbose
+foreach {name x0 x1 y0 y1} $congestion_cuts {
+  report_cut_usage $name $x0 $x1 $y0 $y1
+}
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
