@@ -4,6 +4,7 @@
     "rtl/cce_sync.sv",
     "rtl/cce_reset_sync.sv",
     "rtl/cce_clock_gate.sv",
+    "rtl/cce_reset_check.sv",
     "rtl/cce_sram_64x256.sv",
     "rtl/cce_sram_64x28.sv",
     "rtl/cce_skid_buffer.sv",
@@ -14,6 +15,7 @@
     "rtl/cce_sector_out.sv",
     "rtl/cce_pipe.sv",
     "rtl/cce_dist.sv",
+    "rtl/cce_merge_landing.sv",
     "rtl/cce_merge_column.sv",
     "rtl/cce_merge.sv",
     "rtl/cce_tag_merge.sv",
@@ -64,7 +66,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=latency",

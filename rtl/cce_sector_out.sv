@@ -93,7 +93,7 @@ module cce_sector_out (
       stored <= 7'd0;
       free <= 7'd64;
       tile_credits <= 4'd8;
-      sector_credits <= 2'd2;
+      sector_credits <= 2'd3;
       tag_credits <= 2'd2;
       push_pointer <= 3'd0;
       send_pointer <= 3'd0;
@@ -176,22 +176,21 @@ module cce_sector_out (
 
   assign idle = stored == 7'd0 && free == 7'd64 && tile_credits == 4'd8 && tags_ready == 4'd0
              && !read_valid && !sec_valid && !tag_valid
-             && sector_credits == 2'd2 && tag_credits == 2'd2;
+             && sector_credits == 2'd3 && tag_credits == 2'd2;
 
-  // Assertions judge only cycles after this unit's reset, because every flop starts unknown.
-  // The flag drives nothing else, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Assertions judge only cycles after a full reset
+  logic checking;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  cce_reset_check u_reset_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .checking(checking)
+  );
 
   // Invariants
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      a_credits: assert (sector_credits <= 2'd2 && tag_credits <= 2'd2);
+    if (rst_n && checking) begin
+      a_credits: assert (!(sector_credits == 2'd3 && credit_in && !read) && tag_credits <= 2'd2);
       a_buffer: assert (stored <= 7'd64 && free <= 7'd64 && tile_credits <= 4'd8);
       a_single_port: assert (!(sector_valid && read));
     end
