@@ -6,7 +6,7 @@ times in the top level (``cce``), which also holds the distributor, the sector a
 AHB-Lite status registers. Both levels go through the same steps: the approved cell list, Yosys
 synthesis, and one OpenROAD script a stage, each stage reading the previous stage's database and
 writing its own under ``build/<level>/``. The top places against an abstract (LEF) and a Liberty
-timing view of the placed pipe.
+timing view of the routed pipe, and its GDS takes in the pipe's.
 
 Steps and files
 ---------------
@@ -28,8 +28,18 @@ placement            ``flow/stages/place.tcl``                   ``place.odb``, 
                                                                  ``reports/place.timing.rpt``,
                                                                  ``scan_chains.rpt``
 shift timing         ``flow/stages/shift.tcl``                   ``reports/shift.timing.rpt``
+clock tree           ``flow/stages/cts.tcl`` with                ``cts.odb``, ``reports/cts.clock.rpt``
+                     ``flow/<level>/clock.tcl``
+global route         ``flow/stages/grt.tcl``                     ``grt.odb``, ``reports/grt.congestion.rpt``,
+                                                                 ``reports/<cut>.cut.rpt`` (top)
+detailed route       ``flow/stages/route.tcl``                   ``route.odb``, ``reports/route.drc.rpt``
+fill and views       ``flow/stages/final.tcl``                   ``final.odb``, ``final.def``, ``final.v``,
+                                                                 ``final.sdc``, ``reports/final.timing.rpt``
+GDS                  ``scripts/stream_gds.py`` (KLayout)         ``final.gds``
 views of the pipe    ``flow/stages/abstract.tcl``                ``cce_pipe.lef``, ``cce_pipe_<corner>.lib``
 layout picture       ``flow/stages/picture.tcl``                 ``place.png``
+routed picture       ``scripts/gds_picture.py`` (KLayout)        ``final.png``
+bump sites (top)     ``scripts/bump_sources.tcl``                ``bump_sources.toml``
 ===================  ==========================================  ==========================================
 
 ``flow/lib.tcl`` holds what the stages share: reading the views, the dont-use list, the constraints
@@ -54,8 +64,15 @@ Target                   Result
 ``scan-<level>``,
 ``place-<level>``
 ``shift-<level>``        scan shift timing of the placed level, which fails on a setup miss
-``abstract``             LEF and SS, TT and FF timing views of the placed pipe
+``cts-<level>``,         the database of that stage, each from the one before
+``grt-<level>``,
+``route-<level>``,
+``final-<level>``
+``gds-<level>``          ``final.gds`` of a level; the top's merges the pipe's
+``abstract``             LEF and SS, TT and FF timing views of the routed pipe
 ``picture``              ``place.png`` of both levels
+``picture-routed``       ``final.png`` of both levels, drawn from their GDS
+``bumps``                the top's supply bump sites, for ``power.sources`` in ``signoff/cce.toml``
 ``check-floorplan-<l>``  the floorplan and scan checks on a placed level
 ``ci-flow``              the pipe through placement and shift timing, then the log and
                          floorplan checks
@@ -187,6 +204,52 @@ takes about 977 strip flops and a chain with two about 66, for 1,887 or 1,888 fl
 synchronizer's first stage. It takes as such every flop whose ``D`` comes, through buffers only,
 from ``rst_n`` or from a flop of the other clock, which also covers the capture registers of held
 data (``access_address``, ``ahb_hrdata``), and picks no chain end among them.
+
+Clock tree
+----------
+
+The tree is built of LVT buffers (``BUFx12``, ``BUFx8`` and ``BUFx4``) with the clock's wire
+parasitics taken for M5 (``set_wire_rc -clock -layer M5``), since the platform's estimate of
+51 ohm/um is for the thin layers. The macro clock pins are taken off the clock net before
+``clock_tree_synthesis``, so that the tree builder balances the registers alone, and are hung
+afterwards on branches of the register tree, each through a ``BUFx12`` of its own next to the
+branch's driver. The branch is the one whose arrival puts the macro pin its lead ahead of the
+registers' mean arrival, corrected three times by the arrival measured at the pin.
+
+In the pipe the lead is 65 ps for every array, which covers the arrays' 50 ps hold on their 864
+inputs. At the top the lead is the pipe's insertion delay, the mean of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of its SS view. Where that is longer than the top's own tree, a chain of
+``BUFx4`` after the clock port moves the top's registers later, and the pipes hang ahead of the chain.
+
+After the tree the SDC is read again with ``clock_tree_built`` set, so that ``at_mean_arrival`` gives
+every port delay a reference pin at the registers' mean arrival. Every later stage estimates the wires
+before it reads the SDC, for the same reason. Timing is then repaired for setup and for hold with a
+margin of 8 ps, since flat timing at the top read hold inside a block 4 to 6 ps worse than the block
+alone. Most hold buffers go on the input ports: with a minimum input delay of 0 at the registers'
+mean, a port path has to make up the early and late derates on the whole tree (about 30 ps) and the
+registers that are later than the mean.
+
+Routing and GDS
+---------------
+
+Global routing takes 25% off every layer's tracks. It stops on overflow, and after it the design is
+repaired for slew, setup and hold on the routed wires with incremental global routing. At the top it
+also reports the horizontal track use across the strip (``report_cut_usage``). The kit has no antenna
+rules and no diode cell, so ``check_antennas`` only reports. Detailed routing runs on 8 threads and
+fails on an unrouted net. The final stage places plain fillers (decaps after routing can break
+spacing to the wires), connects the supplies again and writes the database, the DEF, the netlist and
+the SDC as read, before any extraction, since ``extract_parasitics`` drops the router's patches. It
+then reports timing on the extracted wires.
+
+``scripts/stream_gds.py`` streams the DEF with the technology file's layer map and merges the kit's
+cell GDS. It gives KLayout every LEF by its full path, because the technology file names its LEF
+relative to the DEF's folder and the signal vias are otherwise lost with only a warning. The arrays
+have no GDS and stay empty (black boxes). At the top the pipe's GDS is read on its own and grafted
+under the pipe cell, so that the cells which both levels use are read once.
+
+The pipe's views are written from its final database with extracted wires, one corner a session,
+because with several corners loaded every view gets the slow corner's clock-to-output. The SDC leaves
+out its driving cells for the views, since ``write_timing_model`` counts the clock's into every arc.
 
 Constraints
 -----------

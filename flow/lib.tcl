@@ -89,11 +89,15 @@ proc read_constraints {} {
 }
 
 # Wire parasitics of a stage: placement or global_routing estimates, or extracted from the routed wires
-proc stage_parasitics {source} {
-  global platform_dir
+proc stage_parasitics {source {spef ""}} {
+  global platform_dir level_dir
   if {$source eq "extracted"} {
+    # The extraction stays in the database until it is read back as SPEF
+    if {$spef eq ""} { set spef $level_dir/extracted.spef }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
   } else {
     estimate_parasitics -$source
   }

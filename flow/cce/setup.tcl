@@ -27,6 +27,9 @@ set repair_max_utilization 95
 # Hold repair margin, as in the pipe
 set hold_margin 8
 
+# The clock tree and global route stages repair at the slow and the fast corner together
+set repair_corners {SS FF}
+
 # Routing: signals on M2 to M7, the clock on M4 to M7; M8 and M9 carry only the supply mesh
 set min_routing_layer M2
 set max_routing_layer M7
@@ -44,8 +47,9 @@ set congestion_cuts [list \
   strip_east $die_centre $east_inner_edge 0 $strip_top \
   strip 0 [lindex $die_area 2] 0 $strip_top]
 
-# Plain fillers only, since decaps after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of each threshold voltage, whose implant must match the row beside it.
+# Decaps after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Pins: the wide buses on the south edge on M5, AHB-Lite on the west and scan on the east on M4
 set pin_layer M5

@@ -20,6 +20,9 @@ set repair_max_utilization 70
 # 6 ps worse than the block alone
 set hold_margin 8
 
+# The clock tree and global route stages repair at the slow and the fast corner together
+set repair_corners {SS FF}
+
 # Routing, signals on M2 to M6 and the clock on M4 to M6
 set min_routing_layer M2
 set max_routing_layer M6
@@ -27,8 +30,9 @@ set clock_routing_layers M4-M6
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set congestion_cuts {}
 
-# Plain fillers only, since decaps after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of each threshold voltage, whose implant must match the row beside it.
+# Decaps after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Pins on the south edge, every other M5 track
 set pin_layer M5

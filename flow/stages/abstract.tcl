@@ -1,6 +1,7 @@
 # Abstract and timing view of the routed pipe, one corner a session (CORNER = SS, TT or FF)
 source flow/lib.tcl
 source flow/$level/setup.tcl
+source flow/$level/clock.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 # With several corners loaded, every view would get the slow corner's clock-to-output. The SDC
@@ -12,7 +13,7 @@ read_timing_views $corner
 read_db $level_dir/final.odb
 apply_dont_use
 set_wire_parasitics
-stage_parasitics extracted
+stage_parasitics extracted $level_dir/abstract_$corner.spef
 read_constraints
 
 if {$corner eq "SS"} {

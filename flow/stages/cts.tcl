@@ -2,7 +2,7 @@
 source flow/lib.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl
-load_stage place
+load_stage place $repair_corners
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 
 # Macro clock pins off the net, so the tree builder balances the registers alone

@@ -1,6 +1,7 @@
 # Fill, supply connections and the final views, then timing on the extracted wires
 source flow/lib.tcl
 source flow/$level/setup.tcl
+source flow/$level/clock.tcl
 set ::clock_tree_built 1
 load_stage route
 
@@ -14,6 +15,6 @@ save_stage final
 write_stage_outputs final
 
 # extract_parasitics drops the router's patches, so it runs only after the database is written
-stage_parasitics extracted
+stage_parasitics extracted $level_dir/final.spef
 report_stage final
 report_clock_tree final

@@ -2,7 +2,7 @@
 source flow/lib.tcl
 source flow/$level/setup.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage cts $repair_corners
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
