@@ -152,7 +152,7 @@ $(TOP)/bump_sources.toml: $(TOP)/power.odb scripts/bump_sources.tcl
 # Pictures of the routed levels, drawn from their GDS
 picture-routed: $(PIPE)/final.png $(TOP)/final.png
 $(BUILD)/%/final.png: $(BUILD)/%/final.gds scripts/gds_picture.py
-	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@
+	$(KLAYOUT) -zz -r scripts/gds_picture.py -rd gds=$< -rd out=$@
 
 check-floorplan-%: $(BUILD)/%/place.odb
 	LEVEL=$* $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/check_floorplan.log

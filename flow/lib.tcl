@@ -492,3 +492,43 @@ proc report_cut_usage {name x0 x1 y0 y1} {
   puts "$name: x (um)  [join [lmap layer $layers {format "%-18s" "[$layer getName] use/capacity"}] { }]  total  overflow"
   puts "$name: [lindex $busiest 1]"
 }
+
+# Each signal net's pins with their instances' masters and places, to find what an ECO touched
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc changed_nets {before after} {
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend changed $name }
+  }
+  return $changed
+}
+
+# A tie or buffer whose net reaches nothing, and the ties and buffers that fed only it
+proc remove_dead_drivers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} break
+    set input NULL
+    if {[string match BUF* $master]} { set input [[$driver findITerm A] getNet] }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}

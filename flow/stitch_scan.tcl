@@ -21,19 +21,14 @@ proc output_net {block inst} {
   return $net
 }
 
-# Scan outputs may be tied low in the netlist: take them off the tie, and drop a tie cell that is left driving nothing
+# Scan outputs may be tied low in the netlist: take them off the tie, and drop the tie and any
+# buffers between it and the port once they drive nothing
 proc free_scan_output {block name} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old eq "NULL"} return
   $bterm disconnect
-  if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_dead_drivers $old
 }
 
 proc inst_centre {inst} {

@@ -1,24 +1,34 @@
-"""PNG of a routed GDS: klayout -zz -r scripts/gds_picture.py -rd gds=G -rd lyp=P -rd out=PNG [-rd width=W]"""
+"""PNG of a routed GDS, metals only: klayout -zz -r scripts/gds_picture.py -rd gds=G -rd out=PNG [-rd width=W]"""
 
 import pya
+
+METALS = [
+    # layer, colour
+    ("19/0", "#9e9e9e"),
+    ("20/0", "#4c78a8"),
+    ("30/0", "#e45756"),
+    ("40/0", "#54a24b"),
+    ("50/0", "#f58518"),
+    ("60/0", "#b279a2"),
+    ("70/0", "#9d755d"),
+    ("80/0", "#72b7b2"),
+    ("90/0", "#eeca3b"),
+]
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.load_layout(gds, False)  # noqa: F821
-view.load_layer_props(lyp)  # noqa: F821
-
-# Cell outlines and pin and label layers clutter the picture at this scale
-hidden = {"100/0", "235/0"}
-iterator = view.begin_layers()
-while not iterator.at_end():
-    node = iterator.current()
-    source = node.source.split("@")[0]
-    if source in hidden or source.endswith("/251") or source.endswith("/2"):
-        node.visible = False
-    iterator.next()
-
+view.clear_layers()
+for source, colour in METALS:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{source}@{index + 1}"
+    properties.fill_color = int(colour[1:], 16)
+    properties.frame_color = int(colour[1:], 16)
+    properties.dither_pattern = 0
+    properties.width = 0
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
 size = int(globals().get("width", "1200"))

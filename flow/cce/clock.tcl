@@ -11,20 +11,17 @@ set early_macro_masters {
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer_delay 25
 
-# Mean of the view's min and max clock tree path at the clock pin, in ps
+# The view's max_clock_tree_path at the clock pin (rise), in ps. Its min_clock_tree_path is the
+# arrays' early branch, about 100 ps ahead of the registers, so it is not used.
 proc liberty_insertion_delay {path} {
   set file [open $path]
   set text [read $file]
   close $file
-  set delays {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type\\s*:\\s*\"?$kind\"?\\s*;.*?cell_rise\[^\{\]*\{\[^\}\]*values\\s*\\(\\s*\"(\[^\"\]+)\"" $text -> values]} {
-      stage_error "no $kind in $path"
-    }
-    set numbers [split [string map {" " ""} $values] ,]
-    lappend delays [lindex $numbers [expr {[llength $numbers] / 2}]]
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\(\s*"([^"]+)"} $text -> values]} {
+    stage_error "no max_clock_tree_path in $path"
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  set numbers [split [string map {" " ""} $values] ,]
+  return [lindex $numbers [expr {[llength $numbers] / 2}]]
 }
 set pipe_insertion [liberty_insertion_delay [lindex [dict get $pipe_lib_views SS] 0]]
 puts "cts: pipe insertion delay from its timing view [format %.1f $pipe_insertion] ps"

@@ -20,6 +20,8 @@ set aspect_ratio 1.4
 # repair_design does not see the transition at an output port, which reached 870 ps on the long
 # wires to the south and west pins, so each output gets a buffer next to its pin first.
 set buffer_output_ports 1
+# Sign-off wants a buffer between every input port and its logic
+set buffer_input_ports 1
 
 # Repair limit of the whole core, pipes included, which only the strip's rows can take
 set repair_max_utilization 95

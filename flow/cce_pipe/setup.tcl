@@ -12,6 +12,8 @@ set place_density 0.60
 
 # The pipe's outputs are flops next to their pins, with no buffer between
 set buffer_output_ports 0
+# Sign-off wants a buffer between every input port and its logic
+set buffer_input_ports 1
 
 # Repair stops short of 70% of the core, arrays included
 set repair_max_utilization 70

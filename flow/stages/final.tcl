@@ -5,6 +5,16 @@ source flow/$level/clock.tcl
 set ::clock_tree_built 1
 load_stage route
 
+# Ties and buffers left driving nothing, such as those of the scan outputs in an older placement
+set block [ord::get_db_block]
+set removed 0
+foreach name [lmap net [$block getNets] { $net getName }] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  incr removed [remove_dead_drivers $net]
+}
+puts "final: $removed dead ties and buffers removed"
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

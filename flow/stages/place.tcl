@@ -17,6 +17,9 @@ foreach port $scan_controls { unset_case_analysis [get_ports $port] }
 if {$buffer_output_ports} {
   buffer_ports -outputs
 }
+if {$buffer_input_ports} {
+  buffer_ports -inputs
+}
 repair_design
 foreach port $scan_controls { set_case_analysis 0 [get_ports $port] }
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
