@@ -2,10 +2,11 @@ Implementation runs
 ===================
 
 Each run that decided something has a record here with the tool's lines, the diagnosis, the fix and
-the figures before and after. All timing is at placement with ideal clocks, at the slow corner (SS)
-with the 5% derates, from the stage report ``build/<level>/reports/place.timing.rpt``. Hold is the
-worst hold slack before any hold repair. Global routing and DRC have not been run yet, so their
-columns are empty. Area is the design area that OpenROAD reports after placement, with the arrays
+the figures before and after. All timing is at the slow corner (SS) with the 5% derates, from the
+stage report ``build/<level>/reports/<stage>.timing.rpt``: at placement with ideal clocks, after the
+clock tree and global routing with estimated wires, and at ``final`` on the extracted wires. Hold is
+the worst hold slack at SS, before any hold repair at placement and after it from the clock tree on.
+Overflow is global routing's, and DRC is the detailed router's count of violations. Area is the design area that OpenROAD reports after placement, with the arrays
 (pipe) or the pipes (top) included.
 
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
@@ -24,9 +25,15 @@ pipe, latest RTL        place      -5.1        -89.5       -7.3       not run   
 pipe, latest, shift     place      +8,630.5    0                      not run    not run
 top, latest RTL         place      -3.5        -9.5        +9.7       not run    not run   104,843 (77%)
 top, latest, shift      place      +6,157.7    0                      not run    not run
+pipe, merged RTL        place      -4.1        -107.9      -5.8       not run    not run   8,573 (53%)
+pipe, merged RTL        cts        -0.3        -0.6        +7.7                            8,791 (54%)
+pipe, merged RTL        grt        -3.0        -3.4        +8.1       0                    8,811 (54%)
+pipe, merged RTL        final      -42.8       -645.2      -2.2       0          0         8,810 (54%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
-The last four rows are the current figures: the same flow on the RTL that added assertion-only
+The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a
+routed GDS (record "Pipe: clock tree, routing, GDS and the first sign-off"). The four rows above them
+are the placement figures of the previous RTL: the same flow on the RTL that added assertion-only
 reset flags to eight modules. The flags drive no logic, but ABC mapped the pipe to 41 more cells
 (27,496) and the top to 179 fewer (23,206), and the pipe came out one site wider (136.0 x 121.2 um,
 top 437.9 x 312.9 um). ``make ci-flow`` from an empty build folder gave the area-mapping pipe
@@ -46,4 +53,7 @@ Pipe: shift mode at placement                                               scan
 Top: six pipes, column stage in the merge, scan heads and transition limit  chains start and end at the east edge,
                                                                             transition limit at the top, output ports
                                                                             buffered, area mapping at the top too
+Pipe: clock tree, routing, GDS and the first sign-off (``pipe_route.rst``)  arrays hung from buffers at the tree's
+                                                                            drivers; dead scan-output ties removed;
+                                                                            repair at SS and FF; inputs buffered
 ==========================================================================  ==========================================
