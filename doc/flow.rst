@@ -217,9 +217,12 @@ branch's driver. The branch is the one whose arrival puts the macro pin its lead
 registers' mean arrival, corrected three times by the arrival measured at the pin.
 
 In the pipe the lead is 65 ps for every array, which covers the arrays' 50 ps hold on their 864
-inputs. At the top the lead is the pipe's insertion delay, the mean of the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of its SS view. Where that is longer than the top's own tree, a chain of
-``BUFx4`` after the clock port moves the top's registers later, and the pipes hang ahead of the chain.
+inputs. At the top the lead is the pipe's insertion delay, the ``max_clock_tree_path`` of its SS view
+(its ``min_clock_tree_path`` is the arrays' early branch). Where that is longer than the top's own
+tree, a chain of ``BUFx4`` after the clock port moves the top's registers later, and the pipes hang
+ahead of the chain. A far-row pipe's clock pin is up to 300 um from the tree, and only the strip has
+rows, so its wire gets a ``BUFx12`` repeater every 60 um along the strip, the last under the pin at
+the strip's top edge.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that ``at_mean_arrival`` gives
 every port delay a reference pin at the registers' mean arrival. Every later stage estimates the wires

@@ -335,6 +335,7 @@ proc hang_macro_clocks {detached register_arrival} {
       -location [list $sx $sy] -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
     estimate_parasitics -placement
     set buffer [[[[[$block findInst $inst_name] findITerm $term] getNet] getFirstOutput] getInst]
+    repeat_macro_clock $inst_name $term $sx $sy $x $y
     lappend hung [list $inst_name $term $target $source [$buffer getName] $sources_here]
   }
 
@@ -360,6 +361,34 @@ proc hang_macro_clocks {detached register_arrival} {
     puts [format "cts: %s/%s on %s (%.1f ps at its driver), %.1f ps against a target of %.1f ps" $inst_name $term \
       [lindex $source 0] [lindex $source 1] [clock_arrival [sta::find_pin $inst_name/$term]] $target]
   }
+}
+
+# Repeaters on the wire from the macro clock buffer at (sx, sy) to the pin at (x, y), one every
+# macro_clock_repeat um. They stand where rows are, up to macro_clock_repeat_top, so a pin beyond the
+# rows is reached by one wire from the last of them.
+proc repeat_macro_clock {inst_name term sx sy x y} {
+  global macro_clock_buffer macro_clock_repeat macro_clock_repeat_top
+  set block [ord::get_db_block]
+  set top [expr {min($y, $macro_clock_repeat_top)}]
+  set across [expr {abs($x - $sx)}]
+  set length [expr {$across + abs($top - $sy)}]
+  set count [expr {int($length / $macro_clock_repeat)}]
+  set load [[$block findInst $inst_name] findITerm $term]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    # Along the horizontal leg first, then up to the last repeater under the pin
+    set along [expr {$index * $length / $count}]
+    if {$along <= $across} {
+      set point [list [expr {$sx + ($x > $sx ? $along : -$along)}] $sy]
+    } else {
+      set point [list $x [expr {$sy + ($top > $sy ? 1 : -1) * ($along - $across)}]]
+    }
+    set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [sta::find_pin $pin_name]] -location $point \
+      -buffer_name macro_clock_repeater -net_name macro_clock_wire
+    set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+  }
+  if {$count} { estimate_parasitics -placement }
+  return $count
 }
 
 # The tree net nearest an arrival, counting 0.3 ps for each micron from its driver to the pin

@@ -11,6 +11,11 @@ set early_macro_masters {
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer_delay 25
 
+# A far-row pipe's clock pin is up to 300 um from the tree, so its wire gets a repeater every 60 um
+# in the strip, the last under the pin at the strip's top edge, since only the strip has rows.
+set macro_clock_repeat 60.0
+set macro_clock_repeat_top [expr {$strip_top - 1.0}]
+
 # The view's max_clock_tree_path at the clock pin (rise), in ps. Its min_clock_tree_path is the
 # arrays' early branch, about 100 ps ahead of the registers, so it is not used.
 proc liberty_insertion_delay {path} {

@@ -37,6 +37,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The detailed router stops after ten iterations, to bound its time, and reports what is left
+set route_end_iteration 10
 
 # Strip cuts whose track use global routing reports: each half's side of the centre, from the inner
 # column's edge, and the whole strip. The strip holds the fragment bus, the column sector buses and the tags.

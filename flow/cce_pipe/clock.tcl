@@ -15,3 +15,7 @@ set macro_clock_buffer_delay 20
 proc macro_clock_lead {inst} {
   return 65.0
 }
+
+# Repeaters on a long macro clock wire; the arrays are all within reach of one buffer
+set macro_clock_repeat 60.0
+set macro_clock_repeat_top 1.0e6
