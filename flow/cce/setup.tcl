@@ -37,8 +37,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-# The detailed router stops after ten iterations, to bound its time, and reports what is left
-set route_end_iteration 10
+# Global routing keeps going after two rounds on the overflow, and the detailed router stops after
+# its first iteration. Both bound the time of a first routed top and report what is left.
+set global_route_args {-allow_congestion -congestion_iterations 2}
+set route_end_iteration 1
 
 # Strip cuts whose track use global routing reports: each half's side of the centre, from the inner
 # column's edge, and the whole strip. The strip holds the fragment bus, the column sector buses and the tags.

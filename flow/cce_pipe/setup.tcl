@@ -32,6 +32,7 @@ set clock_routing_layers M4-M6
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 # The detailed router's own limit of iterations; the pipe ended clean after five
 set route_end_iteration 64
+set global_route_args {}
 set congestion_cuts {}
 
 # Plain fillers of each threshold voltage, whose implant must match the row beside it.

@@ -8,7 +8,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $report_dir/grt.congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/grt.congestion.rpt -verbose {*}$global_route_args
 foreach {name x0 x1 y0 y1} $congestion_cuts {
   report_cut_usage $name $x0 $x1 $y0 $y1
 }
