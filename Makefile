@@ -28,7 +28,7 @@ LIBERTY_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_[SFT][S
 run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
 
 .PHONY: all lib pins synth synth-pipe synth-top outline pipe top floorplan-% power-% scan-% place-% shift-% \
-        cts-% grt-% route-% final-% gds-% \
+        cts-% grt-% route-% final-% gds-% eco-cce_pipe \
         abstract picture picture-pipe picture-top picture-routed bumps check-floorplan-% ci-flow early test clean-pipe clean-top
 
 all: pipe
@@ -104,6 +104,11 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sd
 	$(PYTHON) scripts/count_cells.py $(BUILD)/$*/final.v --approved $(LIB)/approved_cells.txt \
 	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $(BUILD)/$*/final_cells.rpt || { cat $(BUILD)/$*/final_cells.rpt; exit 1; }
 	head -9 $(BUILD)/$*/final_cells.rpt
+
+# The pipe's ECO on its routed database, not yet part of the chain to final
+eco-cce_pipe: $(PIPE)/eco.odb ;
+$(PIPE)/eco.odb: $(PIPE)/route.odb flow/cce_pipe/eco.tcl
+	$(call run_openroad,cce_pipe,flow/cce_pipe/eco.tcl,eco)
 
 # GDS from the final DEF, with the kit's cells and, at the top, the routed pipe merged in
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \

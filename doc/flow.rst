@@ -69,6 +69,7 @@ Target                   Result
 ``route-<level>``,
 ``final-<level>``
 ``gds-<level>``          ``final.gds`` of a level; the top's merges the pipe's
+``eco-cce_pipe``         the pipe's ECO on its routed database (written, not yet run)
 ``abstract``             LEF and SS, TT and FF timing views of the routed pipe
 ``picture``              ``place.png`` of both levels
 ``picture-routed``       ``final.png`` of both levels, drawn from their GDS
@@ -235,8 +236,11 @@ registers that are later than the mean.
 Routing and GDS
 ---------------
 
-Global routing takes 25% off every layer's tracks. It stops on overflow, and after it the design is
-repaired for slew, setup and hold on the routed wires with incremental global routing. At the top it
+Global routing takes 25% off every layer's tracks. In the pipe it stops on overflow. The top lets it
+go on after two rounds on the overflow (``global_route_args``), and its detailed router stops after
+one iteration (``route_end_iteration``), so that a first routed top shows what is left rather than
+running for hours. After global routing the design is repaired for slew, setup and hold on the routed
+wires with incremental global routing. At the top it
 also reports the horizontal track use across the strip (``report_cut_usage``). The kit has no antenna
 rules and no diode cell, so ``check_antennas`` only reports. Detailed routing runs on 8 threads and
 fails on an unrouted net. The final stage places plain fillers (decaps after routing can break
@@ -249,6 +253,11 @@ cell GDS. It gives KLayout every LEF by its full path, because the technology fi
 relative to the DEF's folder and the signal vias are otherwise lost with only a warning. The arrays
 have no GDS and stay empty (black boxes). At the top the pipe's GDS is read on its own and grafted
 under the pipe cell, so that the cells which both levels use are read once.
+
+``flow/cce_pipe/eco.tcl`` is the pipe's ECO stage on the routed database (``make eco-cce_pipe``,
+``eco.odb``). It extracts the wires, repairs slew, setup and hold at SS and FF, destroys the wires of
+every net whose pins changed or moved, and routes again. It is not yet part of the chain to
+``final``, because it has not been run.
 
 The pipe's views are written from its final database with extracted wires, one corner a session,
 because with several corners loaded every view gets the slow corner's clock-to-output. The SDC leaves
