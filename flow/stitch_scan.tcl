@@ -21,32 +21,14 @@ proc output_net {block inst} {
   return $net
 }
 
-# Scan outputs may be tied low in the netlist: take them off the tie, and drop a tie cell that is left driving nothing
+# Scan outputs may be tied low in the netlist: take them off the tie, and drop the tie and any
+# buffers between it and the port once they drive nothing
 proc free_scan_output {block name} {
   set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} return
+  set old [$bterm getNet]
+  if {$old eq "NULL"} return
   $bterm disconnect
-
-  # Synthesis drives the tied-off port through a buffer, and write_verilog would give the old net
-  # the port's name, so the buffers and the tie go too, back to a net with other loads.
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match TIE* $master]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      return
-    }
-    if {![string match BUF* $master]} return
-    set input "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
+  remove_dead_drivers $old
 }
 
 proc inst_centre {inst} {

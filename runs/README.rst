@@ -2,10 +2,11 @@ Implementation runs
 ===================
 
 Each run that decided something has a record here with the tool's lines, the diagnosis, the fix and
-the figures before and after. All timing is at placement with ideal clocks, at the slow corner (SS)
-with the 5% derates, from the stage report ``build/<level>/reports/place.timing.rpt``. Hold is the
-worst hold slack before any hold repair. Global routing and DRC have not been run yet, so their
-columns are empty. Area is the design area that OpenROAD reports after placement, with the arrays
+the figures before and after. All timing is at the slow corner (SS) with the 5% derates, from the
+stage report ``build/<level>/reports/<stage>.timing.rpt``: at placement with ideal clocks, after the
+clock tree and global routing with estimated wires, and at ``final`` on the extracted wires. Hold is
+the worst hold slack at SS, before any hold repair at placement and after it from the clock tree on.
+Overflow is global routing's, and DRC is the detailed router's count of violations. Area is the design area that OpenROAD reports after placement, with the arrays
 (pipe) or the pipes (top) included.
 
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
@@ -26,15 +27,21 @@ top, latest RTL         place      -3.5        -9.5        +9.7       not run   
 top, latest, shift      place      +6,157.7    0                      not run    not run
 pipe, three credits     place      -4.1        -107.9      -5.8       not run    not run   8,556 (53%)
 top, three credits      place      -7.1        -35.5       +8.5       not run    not run   104,031 (76%)
+pipe, merged RTL        place      -4.1        -107.9      -5.8       not run    not run   8,573 (53%)
+pipe, merged RTL        cts        -0.3        -0.6        +7.7                            8,791 (54%)
+pipe, merged RTL        grt        -3.0        -3.4        +8.1       0                    8,811 (54%)
+pipe, merged RTL        final      -42.8       -645.2      -2.2       0          0         8,810 (54%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
-The rows ``latest RTL`` were the same flow on the RTL that added assertion-only
+The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a
+routed GDS (record "Pipe: clock tree, routing, GDS and the first sign-off"). The rows ``latest RTL``
+are the placement figures of an earlier RTL: the same flow on the RTL that added assertion-only
 reset flags to eight modules. The flags drive no logic, but ABC mapped the pipe to 41 more cells
 (27,496) and the top to 179 fewer (23,206), and the pipe came out one site wider (136.0 x 121.2 um,
 top 437.9 x 312.9 um). ``make ci-flow`` from an empty build folder gave the area-mapping pipe
 figures again (-5.4 ps, -29.4 ps) before that RTL change.
 
-The last two rows are the current placement: the RTL of commit ``a7689fe`` (three sector credits
+The rows ``three credits`` are the placement with the flow of that time on the RTL of commit ``a7689fe`` (three sector credits
 and the tie-buffer fix in the scan stitch), from ``make place-cce_pipe`` and ``make abstract place-cce``.
 The pipe has 28,395 placed cells and the top 37,264, against 30,748 before. The larger merge costs
 the top about 6,000 cells (one 269-bit register a pipe, its scan inverters and its input mux).
@@ -55,7 +62,10 @@ Top: six pipes, column stage in the merge, scan heads and transition limit  chai
                                                                             buffered, area mapping at the top too
 Sector credits and the sustained rate (``sector_credits.rst``)              three sector credits per pipe
 Own checks on the placed levels (``own_checks_placed.rst``)                 scan outputs driven twice in ``place.v``
-                                                                            (open), netlist reset check on the pipe only
+                                                                            (fixed), netlist reset check on the pipe only
 Mutant survivors (``mutant_survivors.rst``)                                 three new bench tests, three survivors that
                                                                             no test can catch
+Pipe: clock tree, routing, GDS and the first sign-off (``pipe_route.rst``)  arrays hung from buffers at the tree's
+                                                                            drivers; dead scan-output ties removed;
+                                                                            repair at SS and FF; inputs buffered
 ==========================================================================  ==========================================

@@ -2,7 +2,39 @@
 
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_layers M4-M7
 
-# The six pipe clock pins are balanced against the insertion delay that the pipe's timing view gives
-set balance_to_pipe_latency 1
+# The six pipe clock pins are taken off the tree and hung on branches that reach them ahead of the
+# top's registers by the pipe's own insertion delay, read from its timing view.
+set early_macro_masters {
+  cce_pipe {pin clk}
+}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer_delay 25
+
+# A far-row pipe's clock pin is up to 300 um from the tree, so its wire gets a repeater every 60 um
+# in the strip, the last under the pin at the strip's top edge, since only the strip has rows.
+set macro_clock_repeat 60.0
+set macro_clock_repeat_top [expr {$strip_top - 1.0}]
+
+# The view's max_clock_tree_path at the clock pin (rise), in ps. Its min_clock_tree_path is the
+# arrays' early branch, about 100 ps ahead of the registers, so it is not used.
+proc liberty_insertion_delay {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\(\s*"([^"]+)"} $text -> values]} {
+    stage_error "no max_clock_tree_path in $path"
+  }
+  set numbers [split [string map {" " ""} $values] ,]
+  return [lindex $numbers [expr {[llength $numbers] / 2}]]
+}
+set pipe_insertion [liberty_insertion_delay [lindex [dict get $pipe_lib_views SS] 0]]
+puts "cts: pipe insertion delay from its timing view [format %.1f $pipe_insertion] ps"
+proc macro_clock_lead {inst} {
+  return $::pipe_insertion
+}
+
+# Where the pipes' lead is longer than the top's own tree, the top's registers are moved later by
+# a chain of buffers after the clock port, so the pipes can hang ahead of the chain.
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 14

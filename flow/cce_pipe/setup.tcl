@@ -11,13 +11,32 @@ set place_density 0.60
 
 # The pipe's outputs are flops next to their pins, with no buffer between
 set buffer_output_ports 0
+# Sign-off wants a buffer between every input port and its logic
+set buffer_input_ports 1
 
 # Repair stops short of 70% of the core, arrays included
 set repair_max_utilization 70
 
-# Routing
+# Hold repair keeps a margin for the flat timing at the top, which read hold inside a block 4 to
+# 6 ps worse than the block alone
+set hold_margin 8
+
+# The clock tree and global route stages repair at the slow and the fast corner together
+set repair_corners {SS FF}
+
+# Routing, signals on M2 to M6 and the clock on M4 to M6
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_routing_layers M4-M6
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# The detailed router's own limit of iterations; the pipe ended clean after five
+set route_end_iteration 64
+set global_route_args {}
+set congestion_cuts {}
+
+# Plain fillers of each threshold voltage, whose implant must match the row beside it.
+# Decaps after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Pins on the south edge, every other M5 track
 set pin_layer M5
