@@ -134,9 +134,12 @@ $(TOP)/place.odb: $(PIPE)/place.odb
 # Its tree is balanced against the pipe's insertion delay at each corner
 $(TOP)/cts.odb: $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
 abstract: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
-$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib: $(PIPE)/final.odb flow/stages/abstract.tcl
+# make ci and make early stop at placement, so they write the views from the placed pipe
+ABSTRACT_SOURCE ?= $(if $(filter ci early,$(MAKECMDGOALS)),place,final)
+export ABSTRACT_SOURCE
+$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib: $(PIPE)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl
 	CORNER=SS $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_SS)
-$(PIPE)/cce_pipe_%.lib: $(PIPE)/final.odb flow/stages/abstract.tcl
+$(PIPE)/cce_pipe_%.lib: $(PIPE)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl
 	CORNER=$* $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_$*)
 
 pipe: $(PIPE)/place.odb picture-pipe
