@@ -143,18 +143,18 @@ at the west end, then clock, reset and scan, then the tile input with ``in_data`
 ====================================  ============  ==========
 Item                                  Cells         um2
 ====================================  ============  ==========
-logic and flops (synthesis)           27,555        3,306
+logic and flops (synthesis)           27,496        3,310
 scan flops (3,642 x 0.073 um2)                      266
 repair and taps (5%)                                179
 arrays (3 x 1,556 + 2 x 88)           5             4,844
-total                                               8,594
-core at 53%                                         16,216
+total                                               8,598
+core at 53%                                         16,223
 ====================================  ============  ==========
 
 The core's shape then follows from the top. The die is three pipes, two 10.04 um channels and two
 4.97 um margins wide, and the 55.08 um strip, two pipes, the 10.26 um row channel and a top margin
 high. With the width set to 1.4 times the height and the pipe's core area fixed, this is a
-quadratic in the pipe's height, whose root gives a core of 135.05 x 120.15 um. The script adds the
+quadratic in the pipe's height, whose root gives a core of 135.11 x 120.15 um. The script adds the
 core's clearance of 8 sites and 2 rows on each side, rounds up to the site and row grid, and checks
 that the arrays still fit: the west column (pointer, color and sector arrays with two 3.24 um gaps,
 106.1 um) leaves 12.1 um under it, and the two columns leave 64.6 um between them, against 10 and
