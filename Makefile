@@ -63,9 +63,9 @@ $(BUILD)/%/synth_cells.rpt: $(BUILD)/%/synth.v
 	head -9 $@
 
 # Outlines of both levels, from the pipe's synthesized area
-# The outlines are frozen with the RTL in flow/outline.tcl, and only this target writes them again
-outline: $(PIPE)/synth_cells.rpt scripts/outline.py pins/cce.south.pins pins/cce_pipe.south.pins
-	$(PYTHON) scripts/outline.py --stat $(PIPE)/synth_stat.rpt --platform $(PLATFORM_DIR) --out flow/outline.tcl
+outline: $(PIPE)/outline.tcl
+$(PIPE)/outline.tcl: $(PIPE)/synth_cells.rpt scripts/outline.py pins/cce.south.pins pins/cce_pipe.south.pins
+	$(PYTHON) scripts/outline.py --stat $(PIPE)/synth_stat.rpt --platform $(PLATFORM_DIR) --out $@
 
 # OpenROAD stages, each from the previous stage's database
 floorplan-%: $(BUILD)/%/floorplan.odb ;
@@ -73,7 +73,7 @@ power-%: $(BUILD)/%/power.odb ;
 scan-%: $(BUILD)/%/scan.odb ;
 place-%: $(BUILD)/%/place.odb ;
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth_cells.rpt flow/outline.tcl flow/stages/floorplan.tcl flow/lib.tcl flow/%/setup.tcl \
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth_cells.rpt $(PIPE)/outline.tcl flow/stages/floorplan.tcl flow/lib.tcl flow/%/setup.tcl \
                           flow/%/floorplan.tcl constraints/%.sdc
 	$(call run_openroad,$*,flow/stages/floorplan.tcl,floorplan)
 $(BUILD)/%/power.odb: $(BUILD)/%/floorplan.odb flow/stages/power.tcl

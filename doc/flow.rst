@@ -18,8 +18,8 @@ cell list            ``scripts/cell_list.py``                    ``build/lib/app
                                                                  dont-use list in text, Tcl and Yosys form
 synthesis            ``flow/synth.tcl``                          ``synth.v``, ``synth_stat.rpt``,
                                                                  ``synth_cells.rpt``
-outlines             ``scripts/outline.py`` (``make outline``)   ``flow/outline.tcl`` (committed, frozen
-                                                                 with the RTL), read by both levels
+outlines             ``scripts/outline.py``                      ``build/cce_pipe/outline.tcl``, read
+                                                                 by both levels
 floorplan            ``flow/stages/floorplan.tcl`` with          ``floorplan.odb``
                      ``flow/<level>/floorplan.tcl``
 power grid           ``flow/stages/power.tcl``                   ``power.odb``
@@ -138,7 +138,7 @@ at the west end, then clock, reset and scan, then the tile input with ``in_data`
 543, and the tag at the east end. Pins skip the M5 power straps.
 
 ``scripts/outline.py`` sets both outlines from the pipe's synthesis and writes them to
-``flow/outline.tcl``. The pipe's core is its used area at 53% utilization:
+``build/cce_pipe/outline.tcl``. The pipe's core is its used area at 53% utilization:
 
 ====================================  ============  ==========
 Item                                  Cells         um2
@@ -159,10 +159,7 @@ core's clearance of 8 sites and 2 rows on each side, rounds up to the site and r
 that the arrays still fit: the west column (pointer, color and sector arrays with two 3.24 um gaps,
 106.1 um) leaves 12.1 um under it, and the two columns leave 64.6 um between them, against 10 and
 40 um needed. An RTL change of 1,000 cells moves the core by about 220 um2, under 1 um on either
-side. The outlines were derived again at each synthesis until RTL freeze. Since then they stand in
-the committed ``flow/outline.tcl`` (pipe die 135.918 x 121.230 um, block die 437.778 x 312.930 um,
-1.399:1, from the synthesis of commit ``a7689fe`` with 27,555 cells in the pipe), and only ``make
-outline`` writes them again.
+side, so the outlines are derived again at each synthesis until RTL freeze.
 
 The pipe routes on M2 to M6. The grid has M1 and M2 rails, M5 straps and M6 straps at 5.4 um, and
 the M6 straps are the pipe's supply pins. The arrays' M4 supply bars meet the M5 straps.

@@ -3,7 +3,9 @@
 # Outline and pipe positions from the pipe's synthesis (scripts/outline.py): six pipes in two rows of
 # three over a strip of top-level logic along the south edge, die 1.4:1
 set site asap7sc7p5t
-source flow/outline.tcl
+set outline $build_root/cce_pipe/outline.tcl
+if {![file exists $outline]} { stage_error "$outline is missing (make outline)" }
+source $outline
 set die_area $top_die_area
 set core_area $top_core_area
 set place_density 0.55

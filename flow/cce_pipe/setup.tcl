@@ -3,7 +3,8 @@
 # Outline from the pipe's synthesis at 53% utilization (scripts/outline.py). The core keeps 8 sites
 # and 2 rows clear of the edge, so the edge rails get their vias.
 set site asap7sc7p5t
-source flow/outline.tcl
+if {![file exists $level_dir/outline.tcl]} { stage_error "$level_dir/outline.tcl is missing (make outline)" }
+source $level_dir/outline.tcl
 set die_area $pipe_die_area
 set core_area $pipe_core_area
 set target_utilization 0.53
