@@ -6,7 +6,9 @@ the figures before and after. All timing is at the slow corner (SS) with the 5% 
 stage report ``build/<level>/reports/<stage>.timing.rpt``: at placement with ideal clocks, after the
 clock tree and global routing with estimated wires, and at ``final`` on the extracted wires. Hold is
 the worst hold slack at SS, before any hold repair at placement and after it from the clock tree on.
-Overflow is global routing's, and DRC is the detailed router's count of violations. Area is the design area that OpenROAD reports after placement, with the arrays
+Overflow is global routing's, and DRC is the detailed router's count of violations. The top's
+overflow is the busiest strip cut's track use on the first routing pass, since its global routing
+did not finish. Area is the design area that OpenROAD reports after placement, with the arrays
 (pipe) or the pipes (top) included.
 
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
@@ -29,6 +31,8 @@ pipe, merged RTL        place      -4.1        -107.9      -5.8       not run   
 pipe, merged RTL        cts        -0.3        -0.6        +7.7                            8,791 (54%)
 pipe, merged RTL        grt        -3.0        -3.4        +8.1       0                    8,811 (54%)
 pipe, merged RTL        final      -42.8       -645.2      -2.2       0          0         8,810 (54%)
+top, merged RTL         place      -6.4        -42.0       +34.7      not run    not run   105,763 (78%)
+top, merged RTL         cts        -43.9       -3,480.5    +4.1       strip 114%           106,854 (78%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a
@@ -56,4 +60,6 @@ Top: six pipes, column stage in the merge, scan heads and transition limit  chai
 Pipe: clock tree, routing, GDS and the first sign-off (``pipe_route.rst``)  arrays hung from buffers at the tree's
                                                                             drivers; dead scan-output ties removed;
                                                                             repair at SS and FF; inputs buffered
+Top: clock tree against the pipe's view, strip congestion and the first     pipe clock wires repeated along the
+route (``top_route.rst``)                                                   strip; the strip overflows at 55 um
 ==========================================================================  ==========================================

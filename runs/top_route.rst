@@ -50,3 +50,52 @@ about 540 ps, and a shallower top tree would be the better cure. The worst setup
 merge (``u_merge.column[0].u_column.u_stage.valid_reg`` to the head clock gate, -43.9 ps), and the
 pipes' ``sec_data`` pins reach 544 ps of transition, since the pipe's flops drive the long wire to
 the strip's first buffer.
+
+Global routing and the strip
+----------------------------
+
+Global routing of the top did not finish. With the stock 50 rounds on the overflow it took about
+2 minutes a round and was stopped after five, and with ``-allow_congestion`` and 10 rounds it then
+went into a loop that takes the non-default rule off a few clock nets at a time and starts the rounds
+again (``GRT-0273``, 65 nets in 17 minutes), and was stopped too. The strip was measured on the first
+routing pass alone, from the clock tree database:
+
+.. code-block:: text
+
+   global_route -allow_congestion -congestion_iterations 0
+   report_cut_usage strip_west 150.93 218.89 0 55.08
+   strip_west:  194.94  1744/1417          1305/1152          851/864             3900/3433 (114%)  592
+   strip_east:  238.26  1618/1417          1248/1152          822/864             3688/3433 (107%)  458
+
+Each line is the busiest vertical cut of the 55 um strip, with the horizontal wires that cross it
+against the horizontal tracks on M2, M4 and M6, and the sum of the gcells' overflow along it. The
+busiest cut of the whole strip is the west one, at x = 194.9 um, between column 1's west edge and the
+centre: 3,900 wires on 3,433 tracks (114%), M2 at 123%, M4 at 113% and M6 at 98%. The plan counted
+about 1,140 wires at 60% of the M4 and M6 tracks for this cut; M4 and M6 alone now carry 2,156. The
+difference is the strip's own logic, which has grown with the landing buffers (10,035 flops), the
+6,394 hold buffers of the late pipe clocks and repair's 7,261 wire buffers, all of it wired on the
+same layers. Of the 810 gcell columns across the strip, 586 overflow somewhere. The reports are
+``build/cce/reports/strip*.cut.rpt``.
+
+So the strip does not route at 55 um with this netlist. The first things to take out are the hold
+buffers (by clocking the pipes on time), then the strip's height or the share of the bus that
+crosses over the pipes on M7.
+
+=============================  ==================  ==================
+Figure                         place               cts
+=============================  ==================  ==================
+worst setup slack              -6.4 ps             -43.9 ps
+total negative slack           -42.0 ps            -3,480.5 ps
+worst hold slack               +34.7 ps (ideal)    +4.1 ps
+cells (no fill or taps)        37,736              47,804
+hold buffers                                       6,394
+register mean arrival                              372.9 ps
+register arrival spread                            161.6 ps
+pipe clock lead (target 261)                       86 to 259 ps
+design area                    105,763 um2 (78%)   106,854 um2 (78%)
+strip, busiest cut                                 3,900 of 3,433 tracks (first pass)
+=============================  ==================  ==================
+
+Not run at the top: the route after the clock tree, detailed routing, fill, GDS and every sign-off
+check but the early ones. The bump sites for ``power.sources`` are in ``signoff/cce.toml`` (77 VDD
+and 70 VSS bumps on a 43.2 um grid each, ``make bumps``), and have not been judged.
