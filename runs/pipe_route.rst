@@ -98,7 +98,13 @@ equiv          open      6 registers and 2 array inputs (the scan output drivers
 structure      open      ``scan_out[0..3]`` with two drivers (fixed since)
 placement, macros, crossings, size, sdc, constrained, exceptions, design, lock: pass
 grid, antenna, parasitics, corners, lvs, clocks: nothing fails (rows removed from the pending list)
+structure, equiv, routing (``signoff-pipe-2``, after the fix): nothing fails
 =============  ========  ============================================================================
+
+After the scan output fix, ``signoff run signoff/cce_pipe.toml --only lock,structure,equiv,routing
+--out build/signoff-pipe-2`` found nothing under ``structure``, ``equiv`` and ``routing`` (284 mm of
+wire, no router marker, open, short or pin outside the die). The run failed only because their
+pending rows were still listed, and those rows are removed.
 
 Hold was repaired at SS only in this run, so the fast corner misses on the input ports, where the
 hold buffers count for half as much. The clock tree and global-route stages now repair at SS and FF
