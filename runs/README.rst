@@ -32,7 +32,7 @@ pipe, merged RTL        cts        -0.3        -0.6        +7.7                 
 pipe, merged RTL        grt        -3.0        -3.4        +8.1       0                    8,811 (54%)
 pipe, merged RTL        final      -42.8       -645.2      -2.2       0          0         8,810 (54%)
 top, merged RTL         place      -6.4        -42.0       +34.7      not run    not run   105,763 (78%)
-top, merged RTL         cts        -43.9       -3,480.5    +4.1       strip 114%           106,854 (78%)
+top, merged RTL         cts        -43.9       -3,480.5    +4.1       114%                 106,854 (78%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a

@@ -63,9 +63,9 @@ insertion (register mean)                         281.3 ps                      
 register arrival spread                           38.0 ps                           50.6 ps
 array lead over the mean                          54 to 79 ps                       50 to 95 ps
 hold buffers                                      1,231            156
-cells (no fill)                  28,455 (old RTL)                                   30,673
+cells (no fill)                  28,400                                             30,673
 design area                      8,573 um2                         8,811 um2        8,810 um2 (54%)
-SLVT share                       2.2%                                               3.2%
+SLVT share                                                                          3.2%
 ===============================  ===============  ===============  ===============  ===============
 
 Scan outputs
@@ -96,10 +96,11 @@ electrical     open      151 pins over 320 ps; ``in_first``, ``in_valid``, ``rst
                          and ``tag_ack`` meet logic with no buffer
 equiv          open      6 registers and 2 array inputs (the scan output drivers, fixed since)
 structure      open      ``scan_out[0..3]`` with two drivers (fixed since)
-placement, macros, crossings, size, sdc, constrained, exceptions, design, lock: pass
-grid, antenna, parasitics, corners, lvs, clocks: nothing fails (rows removed from the pending list)
-structure, equiv, routing (``signoff-pipe-2``, after the fix): nothing fails
 =============  ========  ============================================================================
+
+``placement``, ``macros``, ``crossings``, ``size``, ``sdc``, ``constrained``, ``exceptions``, ``design``
+and ``lock`` passed. Nothing failed under ``grid``, ``antenna``, ``parasitics``, ``corners``, ``lvs`` and
+``clocks`` but their stale pending rows, which are removed.
 
 After the scan output fix, ``signoff run signoff/cce_pipe.toml --only lock,structure,equiv,routing
 --out build/signoff-pipe-2`` found nothing under ``structure``, ``equiv`` and ``routing`` (284 mm of

@@ -1,5 +1,5 @@
 Top: clock tree against the pipe's view, strip congestion and the first route
-============================================================================
+=============================================================================
 
 The top was placed on merge ``9d2d783`` (the three-entry landing buffer in the merge) against the
 views of the routed pipe (record "Pipe: clock tree, routing, GDS and the first sign-off"), and taken
