@@ -27,7 +27,7 @@ pipe, latest RTL        place      -5.1        -89.5       -7.3       not run   
 pipe, latest, shift     place      +8,630.5    0                      not run    not run
 top, latest RTL         place      -3.5        -9.5        +9.7       not run    not run   104,843 (77%)
 top, latest, shift      place      +6,157.7    0                      not run    not run
-pipe, merged RTL        place      -4.1        -107.9      -5.8       not run    not run   8,573 (53%)
+pipe, merged RTL        place      -4.1        -107.9      -5.8       not run    not run   8,556 (53%)
 pipe, merged RTL        cts        -0.3        -0.6        +7.7                            8,791 (54%)
 pipe, merged RTL        grt        -3.0        -3.4        +8.1       0                    8,811 (54%)
 pipe, merged RTL        final      -42.8       -645.2      -2.2       0          0         8,810 (54%)

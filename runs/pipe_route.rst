@@ -64,7 +64,7 @@ register arrival spread                           38.0 ps                       
 array lead over the mean                          54 to 79 ps                       50 to 95 ps
 hold buffers                                      1,231            156
 cells (no fill)                  28,400                                             30,673
-design area                      8,573 um2                         8,811 um2        8,810 um2 (54%)
+design area                      8,556 um2                         8,811 um2        8,810 um2 (54%)
 SLVT share                                                                          3.2%
 ===============================  ===============  ===============  ===============  ===============
 
