@@ -110,7 +110,8 @@ pending rows were still listed, and those rows are removed.
 ``--only lock,power,ir,drc --out build/signoff-pipe-3`` then found no DRC marker in the routed
 GDS that stock blocks don't have too. The deck ran on 37 of the die's 182 windows of 10 um, and
 13,219 markers lay in the 13 rules that stock blocks also break, which are not judged. The arrays
-have no layout and were checked as their LEF pins.
+have no layout and were checked as their LEF pins. ``power`` and ``ir`` did not finish: the
+workload's gate-level build had not ended after 20 minutes, and the run was stopped.
 
 Hold was repaired at SS only in this run, so the fast corner misses on the input ports, where the
 hold buffers count for half as much. The clock tree and global-route stages now repair at SS and FF
