@@ -79,7 +79,7 @@ clock-slew-%:
 targets-%: $(LIB)/approved_cells.txt
 	mkdir -p $(BUILD)/$*/checks
 	status=0; \
-	LEVEL=$* CHECK_DB=$(LAYOUT_$*) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$*/checks/check_floorplan.log 2>&1; \
+	LEVEL=$* CHECK_DB=$(LAYOUT_$*) UTILIZATION_AT=final $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/$*/checks/check_floorplan.log 2>&1; \
 	grep -E "^FAIL|utilization|channel" $(BUILD)/$*/checks/check_floorplan.log; \
 	grep -q "^check_floorplan: PASS" $(BUILD)/$*/checks/check_floorplan.log || status=1; \
 	$(PYTHON) scripts/count_cells.py $(NETLIST_$*) $(if $(filter cce,$*),$(NETLIST_cce_pipe)) --approved $(LIB)/approved_cells.txt \

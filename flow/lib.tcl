@@ -168,7 +168,10 @@ proc place_edge_pins {pins edge layer start pitch {keep_outs {}}} {
       west  { set location [list [ord::dbu_to_microns [$die xMin]] $microns] }
       east  { set location [list [ord::dbu_to_microns [$die xMax]] $microns] }
     }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.024 0.24} -force_to_die_boundary -placed_status
+    # The pin runs along its layer's tracks into the die: upright on the south and north edges, level
+    # on the west and east edges (the router found no access to level pins drawn upright)
+    set size [expr {$edge in {south north} ? {0.024 0.24} : {0.24 0.024}}]
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
     set position [expr {$position + $pitch}]
   }
   return $position

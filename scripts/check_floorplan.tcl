@@ -61,8 +61,19 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
 }
 
-# Utilization, macros included, of the pipe
+# Utilization, macros included, of the pipe: the final layout at the target, and a placed database at
+# what the outline leaves before the clock tree and hold buffers (UTILIZATION_AT placed or final)
 if {$level eq "cce_pipe"} {
+  if {[info exists ::env(UTILIZATION_AT)]} {
+    set utilization_at $::env(UTILIZATION_AT)
+  } else {
+    set utilization_at [expr {[info exists ::env(CHECK_DB)] ? "final" : "placed"}]
+  }
+  switch -- $utilization_at {
+    placed { set expected $pipe_placed_utilization }
+    final { set expected $target_utilization }
+    default { fail "UTILIZATION_AT is $utilization_at, not placed or final"; set expected 0 }
+  }
   set used 0.0
   foreach inst [concat $macros $cells] {
     set name [[$inst getMaster] getName]
@@ -71,9 +82,9 @@ if {$level eq "cce_pipe"} {
     set used [expr {$used + double([$box getDX]) * [$box getDY]}]
   }
   set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-  set low [expr {100.0 * $target_utilization - 1.0}]
-  set high [expr {100.0 * $target_utilization + 1.0}]
-  set text [format "utilization %.1f%% (target %.0f%% +/- 1)" $utilization [expr {100.0 * $target_utilization}]]
+  set low [expr {100.0 * $expected - 1.0}]
+  set high [expr {100.0 * $expected + 1.0}]
+  set text [format "utilization %.1f%% %s (target %.1f%% +/- 1)" $utilization $utilization_at [expr {100.0 * $expected}]]
   if {$utilization < $low || $utilization > $high} { fail $text } else { pass $text }
 }
 

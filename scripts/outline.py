@@ -8,7 +8,11 @@ from pathlib import Path
 
 # Pipe
 UTILIZATION = 0.53
-REPAIR_ALLOWANCE = 0.05          # repair buffers, resizing and taps, on logic and scan flops
+# Growth of logic and scan flops after synthesis. The pipe built on a 5% allowance grew 5.1% at
+# placement (repair buffers, resizing, taps) and 10.5% more through the clock tree, hold buffers and
+# repair at global route, so that its final layout stood at 55.3% (runs/pipe_utilization.rst).
+PLACE_ALLOWANCE = 0.05           # repair buffers, resizing and taps at placement
+TREE_ALLOWANCE = 0.11            # clock tree, hold buffers and repair after placement
 SCAN_FLOP_GROWTH = 1.35 * 0.27 - 1.08 * 0.27   # SDFHx1 over DFFHQNx1, um2
 ARRAYS = {"fakeram7_64x256": 3, "fakeram7_64x28": 2}
 PIPE_INSET = (0.432, 0.54)       # core to die: 8 sites, 2 rows
@@ -77,10 +81,11 @@ def main():
 
     logic, flops, cells = synthesis_figures(args.stat)
     scan = flops * SCAN_FLOP_GROWTH
-    repair = REPAIR_ALLOWANCE * (logic + scan)
+    placement = PLACE_ALLOWANCE * (logic + scan)
+    tree = TREE_ALLOWANCE * (logic + scan)
     sizes = {name: macro_size(args.platform, name) for name in ARRAYS}
     arrays = sum(count * sizes[name][0] * sizes[name][1] for name, count in ARRAYS.items())
-    used = logic + scan + repair + arrays
+    used = logic + scan + placement + tree + arrays
     core = used / UTILIZATION
 
     # Pipe: the core is as tall as the west array column with its halo and the south band, and as
@@ -97,9 +102,15 @@ def main():
     # Top: the strip, two pipe rows, the row channel and the north margin give the height, and the
     # margins west and east of the pipes make the width 1.4 times that.
     top_height = snap_up(STRIP + 2 * pipe_height + ROW_CHANNEL + NORTH_MARGIN, ROW)
-    side_margin = snap_down((ASPECT * top_height - 3 * pipe_width - 2 * CHANNEL) / 2, SITE)
-    top_width = round(3 * pipe_width + 2 * CHANNEL + 2 * side_margin, 3)
+    # the west margin is snapped to the site, and the east margin takes what is left
+    top_width = round(snap_down(ASPECT * top_height + 1e-6, SITE), 3)
+    side_margin = snap_down((top_width - 3 * pipe_width - 2 * CHANNEL) / 2, SITE)
+    east_margin = round(top_width - 3 * pipe_width - 2 * CHANNEL - side_margin, 3)
     north_margin = round(top_height - (STRIP + 2 * pipe_height + ROW_CHANNEL), 3)
+
+    # Utilization that the allowances give on the snapped core, placed and final
+    placed_utilization = (used - tree) / ((pipe_width - inset_x) * (pipe_height - inset_y))
+    final_utilization = used / ((pipe_width - inset_x) * (pipe_height - inset_y))
 
     # Fit of the arrays and pins
     core_w = pipe_width - inset_x
@@ -117,23 +128,25 @@ def main():
         problems.append(f"{pipe_pins} pipe pins do not fit on {pipe_width} um")
     if top_pins * TOP_PIN_PITCH * PIN_SPREAD > top_width:
         problems.append(f"{top_pins} top pins do not fit on {top_width} um")
-    if side_margin < MIN_SIDE_MARGIN:
-        problems.append(f"side margins {side_margin} um under {MIN_SIDE_MARGIN}")
+    if min(side_margin, east_margin) < MIN_SIDE_MARGIN:
+        problems.append(f"side margins {side_margin} and {east_margin} um under {MIN_SIDE_MARGIN}")
 
     rows = [
         ("pipe logic and flops (synthesis)", f"{cells:,} cells", logic),
         (f"scan flops ({flops:,} x {SCAN_FLOP_GROWTH:.4f})", "", scan),
-        (f"repair and taps ({REPAIR_ALLOWANCE:.0%})", "", repair),
+        (f"repair and taps at placement ({PLACE_ALLOWANCE:.0%})", "", placement),
+        (f"clock tree, hold and later repair ({TREE_ALLOWANCE:.0%})", "", tree),
         ("arrays", "", arrays),
         ("total", "", used),
         (f"pipe core at {UTILIZATION:.0%}", "", core),
     ]
     report = [f"# {name:<38} {note:>14} {value:10.1f} um2" for name, note, value in rows]
     report += [
-        f"# pipe core {core_w:.3f} x {core_h:.3f} um, die {pipe_width} x {pipe_height} um",
+        f"# pipe core {core_w:.3f} x {core_h:.3f} um ({core_w * core_h:.1f} um2), die {pipe_width} x {pipe_height} um",
+        f"# placed utilization {placed_utilization:.1%}, final {final_utilization:.1%}",
         f"# arrays: {datapath:.1f} um between the columns, {south_band:.1f} um under the west column",
         f"# top die {top_width} x {top_height} um ({top_width / top_height:.3f}:1), strip {STRIP} um,"
-        f" side margins {side_margin} um, north margin {north_margin} um",
+        f" side margins {side_margin} and {east_margin} um, north margin {north_margin} um",
     ]
     print("\n".join(line[2:] for line in report))
     if problems:
@@ -144,6 +157,8 @@ def main():
         *report,
         f"set pipe_die_area {{0 0 {pipe_width} {pipe_height}}}",
         f"set pipe_core_area {{{PIPE_INSET[0]} {PIPE_INSET[1]} {round(pipe_width - PIPE_INSET[0], 3)} {round(pipe_height - PIPE_INSET[1], 3)}}}",
+        f"set pipe_placed_utilization {placed_utilization:.4f}",
+        f"set pipe_final_utilization {final_utilization:.4f}",
         f"set top_die_area {{0 0 {top_width} {top_height}}}",
         f"set top_core_area {{{TOP_INSET[0]} {TOP_INSET[1]} {round(top_width - TOP_INSET[0], 3)} {round(top_height - TOP_INSET[1], 3)}}}",
         f"set top_strip_top {STRIP}",

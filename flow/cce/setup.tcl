@@ -48,6 +48,11 @@ set global_route_open_masters {cce_pipe}
 # detailed router must clear.
 set global_route_args {-allow_congestion -congestion_iterations 30}
 set route_end_iteration 64
+# Repair after global routing works on placement's estimates here. On the routed wires every buffer
+# that repair_design inserts sends the global router through its overflow check over the whole grid
+# (a stack sample: FastRouteCore::check2DEdgesUsage under updateDirtyRoutes), and the repair had not
+# passed its first round after 37 minutes. The stage reports timing on the routed wires before and after.
+set grt_repair_parasitics placement
 
 # Strip cuts whose track use global routing reports: each half's side of the centre, from the inner
 # column's edge, and the whole strip. The strip holds the fragment bus, the column sector buses and the tags.

@@ -23,17 +23,35 @@ report_stage grt_before_repair
 set slew_margin [expr {[info exists grt_slew_margin] ? $grt_slew_margin : 0}]
 set setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0}]
 
-repair_design -slew_margin $slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_design.congestion.rpt
+# A level may repair on placement's estimates instead of the routed wires (grt_repair_parasitics).
+# Then the router follows the edits from the start, since the nets that repair adds are unknown to it
+# otherwise (detailed placement crashed in GlobalRouter::addDirtyNet on them); on the routed wires
+# repair keeps the routes up to date itself.
+set repair_parasitics [expr {[info exists grt_repair_parasitics] ? $grt_repair_parasitics : "global_routing"}]
+proc repair_and_reroute {repair_parasitics report script} {
+  if {$repair_parasitics eq "placement"} {
+    estimate_parasitics -placement
+    global_route -start_incremental
+    uplevel 1 $script
+  } else {
+    estimate_parasitics -global_routing
+    uplevel 1 $script
+    global_route -start_incremental
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+}
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_repair_timing.congestion.rpt
+# The scan controls are freed as at placement, so that the scan enable tree is repaired on its wires too
+repair_and_reroute $repair_parasitics $report_dir/grt_repair_design.congestion.rpt {
+  foreach port $scan_controls { unset_case_analysis [get_ports $port] }
+  repair_design -slew_margin $slew_margin
+  foreach port $scan_controls { set_case_analysis 0 [get_ports $port] }
+}
+repair_and_reroute $repair_parasitics $report_dir/grt_repair_timing.congestion.rpt {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+}
 
 check_placement -verbose
 # The kit's technology LEF has no antenna rules and no diode cell, so this only reports
