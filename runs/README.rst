@@ -48,6 +48,16 @@ top, 75 um strip        cts        -79.1       -4,561.1    +2.4       96%       
 top, density 0.30       place      -5.6        -29.5       +40.8      not run    not run   106,469 (69%)
 top, density 0.30       cts        -77.4       -1,493.0    +4.4       93%                  107,654 (70%)
 top, pipe a core cell   grt        -251.7      -76,296.1              0 (96%)              before repair
+pipe, 53% outline       place      -5.3        -84.5       +16.6      not run    not run   8,606 (51%)
+pipe, 53% outline       cts        -9.4        -25.7       +6.2                            8,878 (52%)
+pipe, 53% outline       grt        -21.4       -179.3      +1.0       0                    8,988 (53%)
+pipe, 53% outline       final      -14.9       -88.2       +1.6       0          0         8,988 (53%)
+top A, placement repair grt        -274.6      -73,617.9   -213.4     0 (96%)              107,911 (70%)
+top A, placement repair final      -276.1      -66,831.2   -195.7     0          0         107,911 (70%)
+top B, 53% pipe         place      -7.6        -48.9       +25.9      not run    not run   110,782 (72%)
+top B, 53% pipe         cts        -113.2      -2,377.3    +6.3                            111,960 (73%)
+top B, 53% pipe         grt        -219.9      -81,586.3   -165.8     0 (95%)              112,227 (73%)
+top B, 53% pipe         final      -251.7      -81,126.6   -87.7      0          0         112,227 (73%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a
@@ -72,6 +82,13 @@ the same figures as the row above), in ``pipe_grid_margins.rst``. The rows ``top
 are the top in ``build/`` on commit ``c6a9ca1``'s RTL against the rebuilt pipe's views, with the
 flow of commit ``9e14a7b`` (``top_strip.rst``); its overflow is the busiest strip cut on the first
 routing pass.
+
+The rows ``pipe, 53% outline`` are the pipe rebuilt from synthesis on the outline of commit
+``3159fe4`` (build ``pipe3``, ``pipe_utilization.rst``). The rows ``top A`` are the top in ``build/``
+above, with repair after global routing on placement's estimates (``top_grt_repair.rst``); the rows
+``top B`` are the top built from synthesis on the new outline with that flow (build ``pipe3``). Both
+tops had their side pins redrawn on the global route database before the detailed route
+(``top_first_pass.rst``). Their overflow column gives the busiest strip cut in brackets.
 
 Records:
 
@@ -105,4 +122,11 @@ Top: column fan-out registers, aligned pipe clocks and a 75 um strip        one 
 (``top_strip.rst``)                                                         aligned on a delay chain; 75 um strip,
                                                                             die 466.1 x 332.9 um; no rule on the
                                                                             top's clock nets; density 0.30
+Pipe: an outline that ends at 53% utilization (``pipe_utilization.rst``)    allowance of 5% at placement and 11% after
+                                                                            it; scan controls freed at global route
+Top: repair after global routing (``top_grt_repair.rst``)                   the top repairs on placement's estimates;
+                                                                            the router follows the edits from the start;
+                                                                            no level-balanced tree
+Top: detailed routing, GDS and the first whole sign-off runs                side pins drawn level on M4; the top's
+(``top_first_pass.rst``)                                                    timing on the routed wires is open work
 ==========================================================================  ==========================================

@@ -1,4 +1,5 @@
 # GDS of a routed level: the DEF's wires and vias, with the cells' and blocks' own layout merged in
+import os
 import re
 import sys
 
@@ -9,8 +10,9 @@ tech.load(f"{platform}/KLayout/asap7.lyt")  # noqa: F821
 options = tech.load_layout_options
 
 # The technology file names its LEF relative to the DEF's folder, so every LEF is given here by
-# its full path. Without that the signal vias are lost with a warning only.
-options.lefdef_config.lef_files = lefs.split()  # noqa: F821
+# its full path. Without that the signal vias are lost with a warning only, and a block's LEF given
+# from the project's root was not found (a dummy macro in its place).
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]  # noqa: F821
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -1,5 +1,7 @@
 include = "signoff/cce.limits.toml"
 design = "designs/cce.json"
+# Every tool of a run gets four times its time-out: the top reads six routed pipes flat
+patience = 4
 
 # Implementation
 [files]
@@ -42,8 +44,26 @@ lef = "build/cce_pipe/cce_pipe.lef"
 gds = "build/cce_pipe/final.gds"
 lib = { slow = "build/cce_pipe/cce_pipe_SS.lib", typical = "build/cce_pipe/cce_pipe_TT.lib", fast = "build/cce_pipe/cce_pipe_FF.lib" }
 
+# AHB-Lite inputs that the slave has no use for: burst and protection information, the sequential
+# bit of the transfer type (every transfer is taken alone), and the write data above the control
+# register's one writable bit
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]",
+  "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]",
+  "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+  "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
+  "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+  "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+  "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "the status slave reads only htrans[1], and only bit 0 of the write data; it serves single transfers of any burst and protection alike"
+
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+# The pipes' scan inputs are tied low in the RTL and joined to the chains in the layout; in the
+# functional comparison they are held at 0 as the RTL has them (the chains: make scan-shift-cce)
+hold = { scan_en = 0, scan_mode = 0, "cce_pipe/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the power grid and stitched after global placement; the RTL ties scan_out low"
