@@ -52,12 +52,12 @@ pipe, 53% outline       place      -5.3        -84.5       +16.6      not run   
 pipe, 53% outline       cts        -9.4        -25.7       +6.2                            8,878 (52%)
 pipe, 53% outline       grt        -21.4       -179.3      +1.0       0                    8,988 (53%)
 pipe, 53% outline       final      -14.9       -88.2       +1.6       0          0         8,988 (53%)
-top A, placement repair grt        -274.6      -73,617.9   -213.4     0 (96%)              107,911 (70%)
-top A, placement repair final      -276.1      -66,831.2   -195.7     0          0         107,911 (70%)
-top B, 53% pipe         place      -7.6        -48.9       +25.9      not run    not run   110,782 (72%)
-top B, 53% pipe         cts        -113.2      -2,377.3    +6.3                            111,960 (73%)
-top B, 53% pipe         grt        -219.9      -81,586.3   -165.8     0 (95%)              112,227 (73%)
-top B, 53% pipe         final      -251.7      -81,126.6   -87.7      0          0         112,227 (73%)
+top A, 135.9 um pipe    grt        -274.6      -73,617.9   -213.4     0 (96%)              107,911 (70%)
+top A, 135.9 um pipe    final      -276.1      -66,831.2   -195.7     0          0         107,911 (70%)
+top B, 142.1 um pipe    place      -7.6        -48.9       +25.9      not run    not run   110,782 (72%)
+top B, 142.1 um pipe    cts        -113.2      -2,377.3    +6.3                            111,960 (73%)
+top B, 142.1 um pipe    grt        -219.9      -81,586.3   -165.8     0 (95%)              112,227 (73%)
+top B, 142.1 um pipe    final      -251.7      -81,126.6   -87.7      0          0         112,227 (73%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a

@@ -73,7 +73,7 @@ pins over the slew limit           83                      6
 pins over the fanout limit         0                       1
 static drop                        0.60%                   0.60%
 cells                              32,686                  32,374
-hold buffers (tree and grt)       2,378                   1,875
+hold buffers (tree and grt)        2,378                   1,875
 =================================  ======================  ======================
 
 Not done: repair of the remaining slack, slew and fanout misses, which the ECO round cannot do yet
