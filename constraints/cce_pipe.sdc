@@ -22,7 +22,10 @@ if {$mode eq "func"} {
 # Loads and drivers
 set data_inputs [get_ports {rst_n scan_en scan_in[*] in_valid in_first in_id[*] in_data[*] sec_credit tag_ack}]
 set data_outputs [get_ports {scan_out[*] in_credit sec_valid sec_id[*] sec_index[*] sec_last sec_data[*] tag_valid tag_data[*] idle}]
-set_load 5 $data_outputs
+# A far-row pipe's outputs cross the near-row pipe on M7 and then run along the strip to the
+# top's first buffer. On the first routed top those nets measured 30 to 39 fF at the median and up to
+# 70 fF, and the pipe's INVx1 outputs reached 1.37 ns of transition, so every output is loaded with 45 fF.
+set_load 45 $data_outputs
 set_max_fanout 32 [current_design]
 # The timing model for the top is written without a driving cell, which write_timing_model would count into every arc
 if {![info exists ::timing_model_view] || !$::timing_model_view} {

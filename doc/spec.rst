@@ -501,7 +501,8 @@ reset            clock   minimum length     effect
 
 ``rst_n`` may fall at any time.
 It passes a two-flop synchronizer and a fan-out register, which reset the top's core units
-synchronously (each column of pipes has its own copy), and one more register in each pipe.
+synchronously (each strip unit, the crossing and each column of pipes has its own copy, all loaded
+in the same cycle), and one more register in each pipe.
 The core is in reset from the third ``clk`` edge after ``rst_n`` falls until the third edge after
 it rises, give or take one edge for the synchronizer.
 While it is in reset, ``frag_ready``, ``sec0_valid``, ``sec1_valid`` and ``tag_valid`` are low,

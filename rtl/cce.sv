@@ -62,6 +62,10 @@ module cce #(
   // Core reset and its fan-out registers
   logic reset_n_sync;
   logic core_reset_n;
+  logic dist_reset_n;
+  logic merge_reset_n;
+  logic tag_reset_n;
+  logic status_reset_n;
   logic [COLUMNS-1:0] column_reset_n;
 
   cce_reset_sync u_reset_sync (
@@ -71,11 +75,32 @@ module cce #(
     .rst_n_sync(reset_n_sync)
   );
 
-  // One register for the core units and one for each column of pipes. Synthesis would merge
-  // them, so each is kept, because the floorplan places them apart.
+  // One register for the crossing, one for each strip unit and one for each column of pipes.
+  // Synthesis would merge them, so each is kept, because each is placed by its own loads. A shared
+  // register reached the status counters 1 ns late on the routed strip.
   (* keep *)
   always_ff @(posedge clk) begin
     core_reset_n <= reset_n_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    dist_reset_n <= reset_n_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merge_reset_n <= reset_n_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tag_reset_n <= reset_n_sync;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    status_reset_n <= reset_n_sync;
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : column_reset
@@ -122,7 +147,7 @@ module cce #(
     .PIPES(PIPES)
   ) u_dist (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (dist_reset_n),
     .scan_en            (scan_en),
     .frag_valid         (frag_valid),
     .frag_ready         (frag_ready),
@@ -176,7 +201,7 @@ module cce #(
     .PIPES(PIPES)
   ) u_merge (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (merge_reset_n),
     .scan_en        (scan_en),
     .pipe_sec_valid (pipe_sec_valid),
     .pipe_sec_id    (pipe_sec_id),
@@ -207,7 +232,7 @@ module cce #(
     .PIPES(PIPES)
   ) u_tag_merge (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (tag_reset_n),
     .scan_en      (scan_en),
     .pipe_tag_valid(pipe_tag_valid),
     .pipe_tag_data(pipe_tag_data),
@@ -279,7 +304,7 @@ module cce #(
     .PIPES(PIPES)
   ) u_regs (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (status_reset_n),
     .access             (access),
     .write              (access_write),
     .address            (access_address),

@@ -259,7 +259,6 @@ module cce_merge #(
   ) u_channel0 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .scan_en(scan_en),
     .take   (grant0 != '0),
     .in_data(channel0_in),
     .full   (channel0_full),
@@ -274,7 +273,6 @@ module cce_merge #(
   ) u_channel1 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .scan_en(scan_en),
     .take   (grant1 != '0),
     .in_data(channel1_in),
     .full   (channel1_full),

@@ -108,7 +108,6 @@ module cce_merge_column #(
   ) u_stage (
     .clk    (clk),
     .rst_n  (rst_n),
-    .scan_en(scan_en),
     .take   (leave != 2'd0),
     .in_data(moved),
     .full   (full),

@@ -8,7 +8,6 @@ module cce_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   input  logic             take,
   input  logic [WIDTH-1:0] in_data,
@@ -31,34 +30,24 @@ module cce_skid_buffer #(
   logic accept;
   logic head_load;
   logic skid_load;
-  logic head_clk;
-  logic skid_clk;
 
   assign accept = valid && ready;
   assign head_load = (take && (!valid || accept)) || (full && accept);
   assign skid_load = take && valid && !accept;
 
   // Data banks
-  cce_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (head_load),
-    .test_enable(scan_en),
-    .gated_clk  (head_clk)
-  );
-
-  cce_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_load),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    data <= in_data | ({WIDTH{full}} & skid);
+  // The loads depend on ready, which arrives late in the cycle, so they select the D input instead
+  // of enabling a clock gate. A gate is clocked a whole branch ahead of its registers.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      data <= in_data | ({WIDTH{full}} & skid);
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid <= in_data;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid <= in_data;
+    end
   end
 
   // Fill state

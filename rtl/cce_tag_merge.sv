@@ -170,7 +170,6 @@ module cce_tag_merge #(
   ) u_output (
     .clk    (clk),
     .rst_n  (rst_n),
-    .scan_en(scan_en),
     .take   (grant != 8'd0),
     .in_data(chosen),
     .full   (full),
