@@ -192,8 +192,13 @@ channel 1 at the east, 1,117 pins in all. The fragment bus runs from bit 0 to bi
 then bit 1 of bytes 0 to 31, and so on). AHB-Lite enters on the west edge and scan on the east edge,
 both on M4 within the strip.
 
-The top routes on M2 to M7. Its grid has rails and M5 and M6 straps in the strip, M7 straps every
-21.6 um that take the pipes' M6 supply pins, and an M8 and M9 mesh over the whole block.
+The top routes on M2 to M7. Its grid has rails and M5 and M6 straps every 5.4 um in the strip, M7
+straps every 21.6 um that take the pipes' M6 supply pins, and an M8 and M9 mesh over the whole block
+(1.9 um M8 straps every 5.4 um, 2.8 um M9 straps every 21.6 um). The static drop analysis feeds a
+pipe's current in at the middle of each of its M6 supply pins, which is the pipe's centre line, so
+two M7 pairs stand there on every pipe. The M6 straps at half pitch reach the strip's top rows,
+which the pipes close to M6. With the first grid (M5 and M6 at 10.8 um, 1.6 um M8 and M9, no centre
+pairs) the top dropped 4.46%, against 1.17% with this one on the same placement (``runs/top_ir.rst``).
 
 Scan
 ----

@@ -36,8 +36,10 @@ module cce_skid_buffer #(
   assign skid_load = take && valid && !accept;
 
   // Data banks
-  // The loads depend on ready, which arrives late in the cycle, so they select the D input instead
-  // of enabling a clock gate. A gate is clocked a whole branch ahead of its registers.
+  // The head's load depends on ready, which arrives late in the cycle, so it selects the D input
+  // instead of enabling a clock gate, which is clocked a whole branch ahead of its registers. The
+  // second entry is free whenever a word is taken, so it copies every word taken and is read only
+  // while full, which keeps ready off the second entry's loads.
   always_ff @(posedge clk) begin
     if (head_load) begin
       data <= in_data | ({WIDTH{full}} & skid);
@@ -45,7 +47,7 @@ module cce_skid_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (take) begin
       skid <= in_data;
     end
   end

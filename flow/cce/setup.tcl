@@ -28,6 +28,10 @@ set buffer_input_ports 1
 # Repair limit of the whole core, pipes included, which only the strip's rows can take
 set repair_max_utilization 95
 
+# Setup repair after the tree takes only the worst endpoint here. Over every endpoint it took an
+# hour on placement's estimates, which global routing and the repair on the extracted wires replace.
+set cts_setup_repair_tns 0
+
 # Hold repair margin, as in the pipe
 set hold_margin 8
 
@@ -86,15 +90,20 @@ set scan_controls {scan_en scan_mode}
 set asynchronous_inputs {rst_n}
 
 # Power grid: rails, M5 and M6 straps in the strip, thin M7 straps that take the pipes' M6 supply pins,
-# and an M8 and M9 mesh over the whole block.
-set strap_pitch 10.8
-set m5_strap {width 0.12 spacing 0.072 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 offset 5.0}
+# and an M8 and M9 mesh over the whole block. Sign-off feeds each pipe's current in at the centre of
+# its M6 pins, midway between two mesh straps, so two M7 pairs stand on each pipe's centre line.
+# The M6 straps are at half pitch so that one lands in the strip's top rows under the pipes, which
+# hung on M5 alone and dropped 31 mV (runs/top_ir.rst).
+set m5_strap {width 0.12 spacing 0.072 offset 0.3 pitch 5.4}
+set m6_strap {width 0.288 spacing 0.096 offset 2.3 pitch 5.4}
 set mesh_pitch 21.6
+set m7_strap {width 0.544 spacing 0.544 offset 5.0 pitch 21.6}
+set m8_strap {width 1.9 spacing 0.8 offset 1.8 pitch 5.4}
+set m9_strap {width 2.8 spacing 0.8 offset 1.4 pitch 21.6}
+set pipe_m7_strap {width 0.544 spacing 0.128 offset 69.928 pitch 1.6 count 2}
 
 proc define_power_grid {} {
-  global strap_pitch m5_strap m6_strap m7_strap mesh_pitch
+  global m5_strap m6_strap m7_strap m8_strap m9_strap pipe_m7_strap
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
@@ -103,14 +112,10 @@ proc define_power_grid {} {
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-    -pitch $strap_pitch -offset [dict get $m5_strap offset]
-  add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
-    -pitch $strap_pitch -offset [dict get $m6_strap offset]
-  add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
-    -pitch $mesh_pitch -offset [dict get $m7_strap offset]
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+  foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+      -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -120,17 +125,21 @@ proc define_power_grid {} {
   # The same for V8, whose default array fails the GDS wire check
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Pipes: their M6 supply pins meet the M7 straps
+  # Pipes: their M6 supply pins meet the M7 straps and the centre pairs
   define_pdn_grid -name pipes -voltage_domains CORE -macro -cells cce_pipe -halo {0 0 0 0}
+  add_pdn_stripe -grid pipes -layer M7 -width [dict get $pipe_m7_strap width] -spacing [dict get $pipe_m7_strap spacing] \
+    -pitch [dict get $pipe_m7_strap pitch] -offset [dict get $pipe_m7_strap offset] \
+    -number_of_straps [dict get $pipe_m7_strap count]
   add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid pipes -layers {M7 M8}
 }
 
 proc strap_keep_outs {width} {
-  global strap_pitch m5_strap
+  global m5_strap
   set start [expr {[dict get $m5_strap offset] - 0.06}]
   set end [expr {[dict get $m5_strap offset] + 2 * [dict get $m5_strap width] + [dict get $m5_strap spacing] + 0.06}]
   set intervals {}
-  for {set x 0} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  for {set x 0} {$x < $width} {set x [expr {$x + [dict get $m5_strap pitch]}]} {
     lappend intervals [list [expr {$x + $start}] [expr {$x + $end}]]
   }
   return $intervals

@@ -30,9 +30,10 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree cts_tree
 
+set cts_repair_tns [expr {[info exists cts_setup_repair_tns] ? $cts_setup_repair_tns : 100}]
 repair_design
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -repair_tns $cts_repair_tns -max_utilization $repair_max_utilization
 set cells_setup [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 set cells_hold [llength [[ord::get_db_block] getInsts]]
