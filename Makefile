@@ -100,11 +100,10 @@ $(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/stages/grt.tcl
 	$(call run_openroad,$*,flow/stages/grt.tcl,grt)
 $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/stages/route.tcl
 	$(call run_openroad,$*,flow/stages/route.tcl,route)
-# The ECO round on the routed database (repair on the extracted wires and routing of what changed)
-# is not chained to final: its detailed route took up every net again (runs/pipe_eco.rst)
+# The ECO round on the routed database: repair on the extracted wires and routing of what changed
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/stages/eco.tcl flow/%/eco.tcl
 	$(call run_openroad,$*,flow/stages/eco.tcl,eco)
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc: $(BUILD)/%/route.odb flow/stages/final.tcl
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.sdc: $(BUILD)/%/eco.odb flow/stages/final.tcl
 	$(call run_openroad,$*,flow/stages/final.tcl,final)
 	$(PYTHON) scripts/count_cells.py $(BUILD)/$*/final.v --approved $(LIB)/approved_cells.txt \
 	  --macro fakeram7_64x256 --macro fakeram7_64x28 --macro cce_pipe > $(BUILD)/$*/final_cells.rpt || { cat $(BUILD)/$*/final_cells.rpt; exit 1; }

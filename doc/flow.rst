@@ -67,9 +67,9 @@ Target                   Result
 ``cts-<level>``,         the database of that stage, each from the one before
 ``grt-<level>``,
 ``route-<level>``,
+``eco-<level>``,
 ``final-<level>``
 ``gds-<level>``          ``final.gds`` of a level; the top's merges the pipe's
-``eco-<level>``          the ECO round on the routed database, not chained to ``final``
 ``abstract``             LEF and SS, TT and FF timing views of the routed pipe
 ``picture``              ``place.png`` of both levels
 ``picture-routed``       ``final.png`` of both levels, drawn from their GDS
@@ -279,11 +279,16 @@ relative to the DEF's folder and the signal vias are otherwise lost with only a 
 have no GDS and stay empty (black boxes). At the top the pipe's GDS is read on its own and grafted
 under the pipe cell, so that the cells which both levels use are read once.
 
-``flow/stages/eco.tcl`` is the ECO round on a routed database (``make eco-<level>``, ``eco.odb``),
-with each level's margins in ``flow/<level>/eco.tcl``. It extracts the wires, repairs slew, setup and
-hold at SS and FF, destroys the wires of every net whose pins changed or moved, and routes again. It
-is not part of the chain to ``final``: on the pipe its detailed route took up every net again
-(record "Pipe: the first ECO round on the routed database").
+The ECO stage (``flow/stages/eco.tcl``, ``eco.odb``) repairs the routed database on its extracted
+wires, with each level's margins in ``flow/<level>/eco.tcl``. The route stage extracts the wires after
+it has written its database (``route.spef``), because the extraction changes the wires in memory and
+a detailed route in the same session then found over 500,000 violations. The ECO stage reads that
+extraction at SS and FF, repairs slew, setup and hold with incremental global routing of the changed
+nets, and routes again. Nets that repair changes are estimated from placement, since on the routed wires the
+global router checks its whole grid for every buffer. Repair removes no buffer here: with removal on,
+the global router, which starts from the saved guides, stopped on the first move (GRT-0703). The
+detailed router of a fresh session takes up every net again from the saved routing, so the round
+costs about as much as the first detailed route. The final stage reads the ECO's database.
 
 The pipe's views are written from its final database with extracted wires, one corner a session,
 because with several corners loaded every view gets the slow corner's clock-to-output. The SDC leaves

@@ -58,6 +58,11 @@ top B, 142.1 um pipe    place      -7.6        -48.9       +25.9      not run   
 top B, 142.1 um pipe    cts        -113.2      -2,377.3    +6.3                            111,960 (73%)
 top B, 142.1 um pipe    grt        -219.9      -81,586.3   -165.8     0 (95%)              112,227 (73%)
 top B, 142.1 um pipe    final      -251.7      -81,126.6   -87.7      0          0         112,227 (73%)
+pipe, 45 fF outputs     place      -17.4       -132.7      +16.6      not run    not run   8,617 (51%)
+pipe, 45 fF outputs     cts        -0.2        -0.2        +6.2                            8,891 (52%)
+pipe, 45 fF outputs     grt        -21.4       -277.9      +0.7       0                    8,976 (53%)
+pipe, 45 fF outputs     route      -33.0       -798.8      -3.1       0          0         8,976 (53%)
+pipe, 45 fF outputs     final      -30.1       -754.0      +11.7      0          0         8,983 (53%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a

@@ -63,6 +63,12 @@ With one fan-out register per column (commit ``de3ce7e``) the draw numbers the m
 CI run of commit ``9e14a7b`` caught 29 of 30 and 18 of 20 again, with the same three survivors as
 mutants 27, 109 and 99.
 
+The per-unit reset registers and the skid buffers without clock gates (commits ``35feaef`` and
+``8d251ac``) number the draw anew once more. The CI run of commit ``8d251ac`` caught 29 of 30 and
+19 of 20. The survivors are mutant 27 (the ``claim`` comparison above) and mutant 100, which is the
+``!hold`` stuck at 1 above on pipe 2. The tag merge's test against the absent pipe 7 (mutant 109
+before) was not drawn this time.
+
 A bench error on the way
 ------------------------
 

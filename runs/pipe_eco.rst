@@ -50,3 +50,33 @@ insertion delay (view, SS)             260.1 ps
 
 Not done: the ECO's repairs on the routed database; hold and slew at the fast corner are judged by
 the sign-off run.
+
+Second round: the ECO in the chain
+-----------------------------------
+
+The pipe was built again on the 53% outline with its outputs loaded as the far-row wire (45 fF),
+and routed clean. On the extracted wires it missed setup by 33.0 ps (-798.8 ps in all), again at
+the arrays' inputs. Three attempts at the ECO round on this routed database decided the stage:
+
+* Repair inside the route stage's session, after its detailed route, stopped in the global router on
+  the first move of setup repair:
+
+  .. code-block:: text
+
+     0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -32.984 | -1056.0 | -798.8 | 95 | u_pointer_odd.u_ram/ce_in
+     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+  The first move of ``repair_timing`` is buffer removal. With ``-skip_buffer_removal`` the same
+  round, from a fresh session on the saved routing, passed: setup -33.0 ps before and -8.2 ps after
+  on the estimates, with 2 slew buffers, 20 resized cells, 19 buffers, 21 pin swaps and 70 hold buffers.
+* The ECO stage then extracted the wires in its own session and routed. The detailed router found
+  578,227 violations 30% into its first iteration, as in the first round. Run from the saved
+  extraction on 4 threads, without extracting in the session, the same router found 1,336 there
+  and 3,135 at the end of the iteration. ``extract_parasitics`` changes the wires in memory (the
+  final stage already extracts only after writing its database), so the route stage now extracts
+  after it has saved its database and the ECO stage reads ``route.spef``.
+* The detailed router of a fresh session assigns tracks to every net again (141,033 vertical and
+  99,955 horizontal wires), starting from the saved routing, so the round takes about as long as
+  the first detailed route.
+
+``final`` now reads the ECO's database.

@@ -3,7 +3,7 @@ source flow/lib.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # Ties and buffers left driving nothing, such as those of the scan outputs in an older placement
 set block [ord::get_db_block]

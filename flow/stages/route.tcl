@@ -12,3 +12,7 @@ if {![design_is_routed]} {
   stage_error "the design has unrouted nets"
 }
 save_stage route
+
+# Wires for the ECO stage. extract_parasitics changes the wires in memory, and a detailed route in
+# the same session then found over 500,000 violations, so it runs only after the database is written.
+stage_parasitics extracted $level_dir/route.spef
