@@ -248,11 +248,13 @@ After the tree the SDC is read again with ``clock_tree_built`` set, so that ``at
 every port delay a reference pin at the registers' mean arrival. Every later stage estimates the wires
 before it reads the SDC, for the same reason. Timing is then repaired for setup and for hold with a
 margin of 8 ps, since flat timing at the top read hold inside a block 4 to 6 ps worse than the block
-alone. In the pipe most hold buffers go on the input ports: with a minimum input delay of 0 at the
+alone. At the top the setup repair there takes only the worst endpoint (``cts_setup_repair_tns``),
+since over every endpoint it took an hour on placement's estimates, which global routing and the ECO
+stage replace. In the pipe most hold buffers go on the input ports: with a minimum input delay of 0 at the
 registers' mean, a port path has to make up the early and late derates on the whole tree (about
 30 ps) and the registers that are later than the mean. At the top most of them (about 6,200) sit
 between register banks of the strip that are clocked through different clock gates, since the tree
-builder balances the 47 gates against the ungated registers only coarsely.
+builder balances the gates against the ungated registers only coarsely.
 
 Routing and GDS
 ---------------

@@ -63,7 +63,17 @@ pipe, 45 fF outputs     cts        -0.2        -0.2        +6.2                 
 pipe, 45 fF outputs     grt        -21.4       -277.9      +0.7       0                    8,976 (53%)
 pipe, 45 fF outputs     route      -33.0       -798.8      -3.1       0          0         8,976 (53%)
 pipe, 45 fF outputs     final      -30.1       -754.0      +11.7      0          0         8,983 (53%)
+top C, frozen RTL       place      -22.6       -1,045.2    +40.8      not run    not run   111,310 (72%)
+top C, frozen RTL       cts        -40.2       -5,479.9    +6.7                            112,430 (73%)
+top C, frozen RTL       grt        -529.3      -151,018.4  -372.9     0 (98%)              112,686 (73%)
+top C, frozen RTL       route      stopped                                       37
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
+
+The rows ``45 fF outputs`` and ``top C`` are the second pass on the frozen RTL, with the flow of
+commit ``bd64dde`` (records "Pipe: the first ECO round on the routed database", second round, and
+"Top: second pass on the frozen RTL and the new supply grid"). The pipe's ``route`` row is its routed
+database on the extracted wires before the ECO stage. The top's detailed route was stopped after 49
+iterations, with 37 violations.
 
 The rows "merged RTL" are the pipe on merge ``9d2d783`` (three sector credits per pipe) taken to a
 routed GDS (record "Pipe: clock tree, routing, GDS and the first sign-off"). The rows ``latest RTL``
@@ -134,4 +144,11 @@ Top: repair after global routing (``top_grt_repair.rst``)                   the 
                                                                             no level-balanced tree
 Top: detailed routing, GDS and the first whole sign-off runs                side pins drawn level on M4; the top's
 (``top_first_pass.rst``)                                                    timing on the routed wires is open work
+Pipe: the ECO round, second round (``pipe_eco.rst``)                        ECO stage in the chain, no buffer removal,
+                                                                            extraction in the route stage
+Top: static IR drop of the supply grid (``top_ir.rst``)                     two M7 pairs on each pipe's centre line,
+                                                                            M5 and M6 at 5.4 um, wider M8 and M9
+Top: second pass on the frozen RTL and the new supply grid                  setup repair after the tree on the worst
+(``top_second_pass.rst``)                                                   endpoint; the gated branch of column 0
+                                                                            needs clock-net repair (next run)
 ==========================================================================  ==========================================

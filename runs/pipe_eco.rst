@@ -80,3 +80,30 @@ the arrays' inputs. Three attempts at the ECO round on this routed database deci
   the first detailed route.
 
 ``final`` now reads the ECO's database.
+
+The whole sign-off run of the pipe after this round (``--record``, ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.03012 ns (at least 0), u_pass1.read_pending_reg/QN to u_pass1.acc[91]_reg/D;
+           72 of 8166 endpoints miss, by 0.754 ns in all
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF OPEN cce_pipe (not signed off): 26 passed; open: slack
+
+=====================================  ================  ================
+figure, pipe sign-off                  first pass        this round
+=====================================  ================  ================
+setup at SS                            -14.9 ps          -30.1 ps
+endpoints missing setup                16                72
+hold, worst corner                     -1.4 ps (FF)      +7.2 ps (FF)
+pins over the slew limit               6                 0
+pins over the fanout limit             1                 0
+static drop                            0.60%             0.60%
+cells                                  32,374            32,255
+=====================================  ================  ================
+
+The setup miss moved from the arrays' inputs to the carry chain of pass one's accumulator, and the
+new routing of every net gives it back after the repair. The first run of this round ended
+``SIGNOFF FAIL`` only because the pending row for electrical no longer had anything under it; the row
+was removed and the run repeated.
