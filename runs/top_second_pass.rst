@@ -51,9 +51,22 @@ the 49th on taking about 8 minutes each. It was stopped after 129 minutes (the f
 so no routed database was written. The violations stand at the strip's top edge, where the near
 row's pins are. All 228 of the 25th iteration lie at y 70 to 76 um on M5, M6 and M7, and of the 41
 of the 40th iteration 36 are on M7 at y 74.9 um, mostly shorts and spacing between signal nets
-(``pipe_sec_data``, scan outputs) and VDD, beside the M7 mesh straps. The new grid puts its top M6
-straps at 73.0 to 73.7 um and doubles the M5 straps there, so the via stacks that come down from
-the far row's M7 wires to the strip find fewer places. The cause is not settled yet.
+(``pipe_sec_data``, scan outputs) and VDD, beside the M7 mesh straps. The supply shapes there, read
+from the global route database at x 179 um:
+
+.. code-block:: text
+
+   VDD M8   4.032 74.29 460.432 76.19        M8 strap across the strip's top edge (75.06 um)
+   VDD M7   179.048 3.08 179.592 74.988      core M7 strap, cut short at the pipe's edge
+   VDD via  179.048 74.29 179.592 74.988     V7 array at the strap's end
+   VDD M6   0.864 73.28 465.384 73.568       top M6 strap of the strip
+
+With M8 at 5.4 um, one M8 strap of each rail crosses the strip's top edge, so every core M7 strap
+ends in a V7 array 0.7 um long just under the pipes' pins, every 21.6 um. The signal wires that
+come down there, on M7 from the far row and on M5 from the near row's pins, are the ones left
+shorted or too close to VDD. The old grid (M8 at 21.6 um) had no M8 strap at that edge. The next
+run should keep the M8 straps off the strip's top edge (their offset), which leaves the M7 straps
+there without a via.
 
 =========================================  ==============  ==============
 figure                                     top B           top C
