@@ -25,7 +25,12 @@ TOP := $(BUILD)/cce
 STAGES := floorplan power scan place
 LIBERTY_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_[SFT][SFT]_nldm_2*.lib*)
 
-run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
+# Threads for each stage; a run repeats exactly only at the same count. The top's stages up to
+# placement run beside the pipe's routing (make -j2), so they take six and the pipe's eight: the two
+# then fit the machine's 15 cores. FLOW_THREADS set on the command line overrides every stage.
+SIX_THREAD_STAGES := cce:floorplan cce:power cce:scan cce:place cce_pipe:abstract_placed_SS
+stage_threads = $(or $(FLOW_THREADS),$(if $(filter $(1):$(2),$(SIX_THREAD_STAGES)),6,8))
+run_openroad = LEVEL=$(1) FLOW_THREADS=$(call stage_threads,$(1),$(3)) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
 
 .PHONY: all lib pins synth synth-pipe synth-top outline outline-derive pipe top floorplan-% power-% scan-% place-% shift-% \
         cts-% grt-% route-% eco-% final-% gds-% \
