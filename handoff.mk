@@ -7,7 +7,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := cce_pipe cce
 HANDOFF_MODES := func shift
 supply_layer = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["routing"]["top_supply_layer"])' signoff/$(1).limits.toml)
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .lvs.v .pins.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .lvs.v .pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_min.lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
 handoff: handoff-cce_pipe handoff-cce
@@ -35,31 +36,31 @@ HANDOFF_ABSTRACT_cce_pipe := $(PIPE)/cce_pipe.lef
 HANDOFF_ABSTRACT_cce := $(TOP)/handoff_abstract.lef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-# The pipe: the views that the top was built against, and the final extraction. ASAP7's extraction
-# rules have one corner, so every corner's SPEF is the same extraction.
-$(HANDOFF)/cce_pipe/cce_pipe_%.lib: $(PIPE)/cce_pipe_%.lib
-	mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/cce_pipe/cce_pipe_%.spef: $(PIPE)/final.odb
-	mkdir -p $(@D)
-	cp $(PIPE)/final.spef $@
+# Each level's timing model a corner and its early twin, each in a session of its own with its own
+# extraction (ASAP7's rules have one corner, so the SPEFs agree), and at SS the block's abstract
+HANDOFF_VIEWS_INPUTS_cce_pipe := $(PIPE)/final.odb flow/stages/handoff_views.tcl flow/timing_model.tcl \
+  flow/cce_pipe/clock.tcl constraints/cce_pipe.sdc
+HANDOFF_VIEWS_INPUTS_cce := $(TOP)/final.odb flow/stages/handoff_views.tcl flow/timing_model.tcl flow/cce/clock.tcl \
+  constraints/cce.sdc $(PIPE)/cce_pipe.lef $(foreach corner,$(HANDOFF_CORNERS),$(PIPE)/cce_pipe_$(corner).lib)
+HANDOFF_VIEWS_ABSTRACT_cce := $(TOP)/handoff_abstract.lef
 
-# The block: a timing model a corner, each in a session of its own with its own extraction, and at SS the abstract
-HANDOFF_VIEWS_INPUTS := $(TOP)/final.odb flow/stages/handoff_views.tcl flow/cce/clock.tcl constraints/cce.sdc \
-  $(PIPE)/cce_pipe.lef $(foreach corner,$(HANDOFF_CORNERS),$(PIPE)/cce_pipe_$(corner).lib)
-$(HANDOFF)/cce/cce_SS.lib $(HANDOFF)/cce/cce_SS.spef $(TOP)/handoff_abstract.lef &: $(HANDOFF_VIEWS_INPUTS)
-	mkdir -p $(HANDOFF)/cce
-	CORNER=SS HANDOFF_DIR=$(HANDOFF)/cce $(call run_openroad,cce,flow/stages/handoff_views.tcl,handoff_views_SS)
-$(HANDOFF)/cce/cce_%.lib $(HANDOFF)/cce/cce_%.spef: $(HANDOFF_VIEWS_INPUTS)
-	mkdir -p $(HANDOFF)/cce
-	CORNER=$* HANDOFF_DIR=$(HANDOFF)/cce $(call run_openroad,cce,flow/stages/handoff_views.tcl,handoff_views_$*)
+define handoff_views
+$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2)_min.lib $(HANDOFF)/$(1)/$(1)_$(2).spef \
+    $(if $(filter SS,$(2)),$(HANDOFF_VIEWS_ABSTRACT_$(1))) &: $(HANDOFF_VIEWS_INPUTS_$(1))
+	mkdir -p $(HANDOFF)/$(1)
+	CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) ABSTRACT=$(if $(filter SS,$(2)),$(HANDOFF_VIEWS_ABSTRACT_$(1))) \
+	  $$(call run_openroad,$(1),flow/stages/handoff_views.tcl,handoff_views_$(2))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(level),$(corner)))))
 
-# Checks of the hand-off: the pins of the abstract, the GDS and the pin orders agree, and the block's
-# model times its ports as the flat netlists do at SS and FF. rst_n is bounded without clock latency,
-# which the model has folded into its arcs, so it is left out of the comparison.
+# Checks of the hand-off: the pins of the abstract, the GDS and the pin orders agree, and each level's
+# model times its ports as the flat netlists do at SS and FF. The block's rst_n is bounded without
+# clock latency, which the model has folded into its arcs, so it is left out of the comparison.
 MODEL_CORNERS := SS FF
 MODEL_TOLERANCE ?= 10
-MODEL_EXCLUDE := rst_n
+MODEL_EXCLUDE_cce := rst_n
+MODEL_FLAT_cce_pipe :=
+MODEL_FLAT_cce = PIPE_NETLIST=$(HANDOFF)/cce_pipe/cce_pipe.v PIPE_SPEF=$(HANDOFF)/cce_pipe/cce_pipe_$$corner.spef
 check-handoff: check-handoff-pins check-model-timing
 
 check-handoff-pins:
@@ -76,16 +77,16 @@ check-handoff-pins:
 check-model-timing:
 	mkdir -p $(HANDOFF)/checks
 	status=0; \
+	$(foreach level,$(HANDOFF_LEVELS), \
 	for corner in $(MODEL_CORNERS); do \
-	  rm -f $(HANDOFF)/checks/model_timing_$$corner.ports; \
-	  inputs="LEVEL=cce CORNER=$$corner MODE=func LIB_DIR=$(LIB) EXCLUDE=$(MODEL_EXCLUDE) PORTS=$(HANDOFF)/checks/model_timing_$$corner.ports"; \
-	  env $$inputs VIEW=flat CLOCKS=propagated NETLIST=$(HANDOFF)/cce/cce.v SPEF=$(HANDOFF)/cce/cce_$$corner.spef \
-	    PIPE_NETLIST=$(HANDOFF)/cce_pipe/cce_pipe.v PIPE_SPEF=$(HANDOFF)/cce_pipe/cce_pipe_$$corner.spef \
-	    $(STA) -no_init -no_splash -exit scripts/model_timing.tcl > $(HANDOFF)/checks/model_timing_$${corner}_flat.log 2>&1; \
-	  env $$inputs VIEW=model MODEL=$(HANDOFF)/cce/cce_$$corner.lib TOLERANCE=$(MODEL_TOLERANCE) \
-	    REPORT=$(HANDOFF)/checks/model_timing_$$corner.rpt \
-	    $(STA) -no_init -no_splash -exit scripts/model_timing.tcl > $(HANDOFF)/checks/model_timing_$$corner.log 2>&1; \
-	  grep -E "^(read|flat|FAIL|compared|model_timing):" $(HANDOFF)/checks/model_timing_$${corner}_flat.log $(HANDOFF)/checks/model_timing_$$corner.log; \
-	  grep -q "^model_timing: PASS" $(HANDOFF)/checks/model_timing_$$corner.log || status=1; \
-	done; \
+	  name=$(HANDOFF)/checks/model_timing_$(level)_$$corner; \
+	  rm -f $$name.ports; \
+	  inputs="LEVEL=$(level) CORNER=$$corner MODE=func LIB_DIR=$(LIB) EXCLUDE=$(MODEL_EXCLUDE_$(level)) PORTS=$$name.ports"; \
+	  env $$inputs VIEW=flat CLOCKS=propagated NETLIST=$(HANDOFF)/$(level)/$(level).v SPEF=$(HANDOFF)/$(level)/$(level)_$$corner.spef \
+	    $(MODEL_FLAT_$(level)) $(STA) -no_init -no_splash -exit scripts/model_timing.tcl > $${name}_flat.log 2>&1; \
+	  env $$inputs VIEW=model MODEL=$(HANDOFF)/$(level)/$(level)_$$corner.lib MIN_MODEL=$(HANDOFF)/$(level)/$(level)_$${corner}_min.lib \
+	    TOLERANCE=$(MODEL_TOLERANCE) REPORT=$$name.rpt $(STA) -no_init -no_splash -exit scripts/model_timing.tcl > $$name.log 2>&1; \
+	  grep -E "^(read|flat|FAIL|compared|model_timing):" $${name}_flat.log $$name.log; \
+	  grep -q "^model_timing: PASS" $$name.log || status=1; \
+	done;) \
 	exit $$status

@@ -33,8 +33,10 @@ file                         contents
 ``cce.lef``                  the abstract: outline, signal pins, supply pins on M9, and an
                              obstruction over the whole outline on every layer it uses
 ``cce_SS.lib``,              the timing model of each corner, with the clock insertion delay
-``cce_TT.lib``,              of ``clk`` and ``hclk``
+``cce_TT.lib``,              of ``clk`` and ``hclk``, for the latest paths
 ``cce_FF.lib``
+``cce_SS_min.lib`` and the   its twin for the earliest paths, read with ``read_liberty -min``
+other corners
 ``cce.v``                    the final netlist
 ``cce.lvs.v``                the netlist with the supply connections and every fill and tap
                              cell, for LVS
@@ -46,6 +48,9 @@ other corners                corner, so the three files hold the same extraction
                              direction, layer, centre, width and height, in um
 ``cce_<corner>.clock.rpt``   the registers' clock arrivals at that corner
 ===========================  ==================================================================
+
+The pipe's views in ``build/handoff/cce_pipe/`` are the same set under the name ``cce_pipe``, with
+its supply pins on M6.
 
 ``make check-handoff`` then checks that the abstract's pins, the GDS's pin shapes and labels, the pin
 table and the pin-order files agree in name, layer and position, and that the model times the ports
@@ -215,46 +220,48 @@ abstract and typical-only views and are estimates.
 Timing model
 ------------
 
-The model of each corner is written from the routed block with its extracted wires, in a session
-with only that corner loaded, in functional mode. Its SDC leaves out the driving cells and the output
-loads, because ``write_timing_model`` counts them into every arc, and the slice's own would then come
-on top. It holds:
+The model of each level and corner is written from the routed level with its extracted wires, in a
+session with only that corner loaded, in functional mode. Its SDC leaves out the driving cells and
+the output loads, because ``write_timing_model`` counts them into every arc, and the slice's own
+would then come on top. It holds:
 
-* setup and hold arcs from every input to ``clk`` or ``hclk``, and clock-to-output arcs to every
+* setup and hold checks from every input to ``clk`` or ``hclk``, and clock-to-output arcs to every
   output, with the clock insertion delay folded in,
 * the insertion delay of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``,
-* the capacitance of every pin.
+* the capacitance of every pin, and ``VDD`` and ``VSS`` as supply pins at the corner's voltage.
+
+Each corner comes as two libraries, read together: ``cce_SS.lib`` with ``read_liberty -max`` and
+``cce_SS_min.lib`` with ``read_liberty -min``. Two corrections are made to what
+``write_timing_model`` writes (``flow/timing_model.tcl``):
+
+* It sets the SDC's 5% derates aside, and the slice's own derates reach only a model's delay arcs,
+  never its checks. Each input's setup and hold values therefore carry the change that the derates
+  make inside the block to that input's required time (the capture clock and the data path), up to
+  48.0 ps at SS and 31.4 ps at FF on top G.
+* It writes one clock-to-output arc for the earliest and the latest path, taken from the latest
+  analysis with the worst slew at every pin. The ``_min`` library moves each output's arcs by the
+  difference between the earliest and the latest arrival there, up to 42.6 ps at SS and 23.7 ps at
+  FF on top G.
 
 It leaves out:
 
-* the 5% derates. ``write_timing_model`` ignores them, so the setup and hold arcs lack the derate
-  of the block's own clock tree and data paths, which the flat netlist has,
 * the bound on ``rst_n``, which counts without clock latency and so cannot be held by an arc that
   has the latency folded in,
 * shift mode, which is timed with ``cce.shift.sdc`` on the netlist,
 * the paths inside the block and between its clocks, and every transition limit.
 
-``make check-handoff`` compares the model with the flat netlists at SS and FF. Because the budgets
-count from a register arrival that the model does not have, it compares at each input the required
-time of the worst path and at each output its arrival, each of which moves the slack one for one. It
-fails on a difference over 10 ps at any port but ``rst_n``.
-
-A trial of the hand-off on top A's database, read with the frozen RTL's pipe views in place of its
-own, failed this check at both corners. The model's output setup came within 4 ps of the flat
-netlist, but the model was optimistic at the inputs, for setup and hold alike (the missing derates),
-and for hold at the outputs, since it has one clock-to-output arc for the earliest and the latest
-path:
-
-======  ========================  ===================
-corner  inputs, setup and hold    outputs, hold
-======  ========================  ===================
-SS      up to 53 ps               14 to 27 ps
-FF      up to 32 ps               7 to 14 ps
-======  ========================  ===================
-
-Until the model carries these, the slice must keep that much margin at the block's
-ports, or time the block flat from its netlist and parasitics. The figures of the frozen RTL are to
-come.
+``make check-handoff`` compares each level's models with its flat netlists at SS and FF. Because the
+budgets count from a register arrival that the model does not have, it compares at each input the
+required time of the worst path and at each output its arrival, each of which moves the slack one
+for one. It fails on a difference over 10 ps at any port but the block's ``rst_n``. On top G's
+database the block's models came within 7.3 ps at SS and 3.5 ps at FF. Written without the two
+corrections, they had failed it by up to 49.6 ps at the inputs and 35 ps for hold at the outputs.
+The pipe's models fail it at their outputs. Its inputs come within 6 ps, but at the 45 fF that its
+SDC puts on each output, the clock-to-output arcs are 24 to 117 ps early at SS against the flat
+netlist. Each output flop also drives logic inside the pipe, so its port net carries 17 fF of its
+own (the median), and the model's gate table leaves out the resistance of that net. The pipe's model
+is therefore optimistic at its outputs, and paths from a pipe are judged by flat timing
+(``make flat-timing``).
 
 Estimates
 ---------

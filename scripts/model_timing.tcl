@@ -1,7 +1,7 @@
 # Port timing of a level's Liberty model against its flat netlist, one corner and mode a session.
 # VIEW=flat reads the level with scripts/read_level.tcl and writes PORTS; VIEW=model reads MODEL, the
-# level's timing model, with the same SDC and compares with PORTS. TOLERANCE in ps, EXCLUDE the ports
-# left out.
+# level's timing model, and MIN_MODEL, its early twin, with the same SDC and compares with PORTS.
+# TOLERANCE in ps, EXCLUDE the ports left out.
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default ne ""} { return $default }
@@ -31,8 +31,9 @@ proc port_times {} {
         while {[$paths has_next]} {
           set path [$paths next]
           set slack [$path slack]
-          # an unconstrained path has an infinite slack
-          if {$slack > 1.0} continue
+          # An unconstrained path has an infinite slack. An unread input's buffer still starts paths,
+          # with no required time, which reads as zero.
+          if {$slack > 1.0 || [$path required] == 0.0} continue
           if {$worst eq "" || $slack < [lindex $worst 0]} {
             set worst [list $slack [expr {$input ? [$path required] : [$path arrival]}]]
           }
@@ -75,16 +76,19 @@ set mode [setting MODE func]
 set lib_dir [setting LIB_DIR build/lib]
 set tolerance [setting TOLERANCE]
 set model [setting MODEL]
+set min_model [setting MIN_MODEL]
 set sdc [setting SDC constraints/$level.sdc]
 set report [setting REPORT]
-foreach path [list $model $sdc $ports_file] {
+foreach path [list $model $min_model $sdc $ports_file] {
   if {![file isfile $path]} { puts "FAIL: $path is missing"; exit 1 }
 }
 
 # Cells of the corner, for the SDC's driving cells, and the model
 foreach view [glob -nocomplain $lib_dir/liberty/asap7sc7p5t_*_${corner}_*.lib] { read_liberty $view }
-read_liberty $model
-set cells [get_lib_cells -quiet */$level]
+# The model for the latest paths and its early twin for the earliest
+read_liberty -max $model
+read_liberty -min $min_model
+set cells [get_lib_cells -quiet [file rootname [file tail $model]]/$level]
 if {[llength $cells] != 1} { puts "FAIL: $model has no cell $level"; exit 1 }
 
 # A wrapper with the model's ports, so that the SDC finds them as ports
@@ -94,6 +98,8 @@ set ports [[lindex $cells 0] liberty_port_iterator]
 while {[$ports has_next]} {
   set port [$ports next]
   set name [get_name $port]
+  # Supply pins carry no timing, and the flat netlist has none
+  if {[sta::liberty_port_direction $port] in {power ground}} continue
   set direction [expr {[sta::liberty_port_direction $port] eq "output" ? "output" : "input"}]
   set range [expr {[$port is_bus] ? [string range [$port bus_name] [string length $name] end] : ""}]
   lappend names $name

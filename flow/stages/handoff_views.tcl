@@ -1,6 +1,7 @@
 # Hand-off timing view of a routed level at one corner (CORNER = SS, TT or FF), with its extraction,
-# and at SS its abstract
+# and its abstract where ABSTRACT names the file
 source flow/lib.tcl
+source flow/timing_model.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -57,8 +58,8 @@ puts $file [join $lines "\n"]
 close $file
 foreach line $lines { puts "handoff: $corner $line" }
 
-# write_timing_model leaves out the SDC's derates, so the model's setup and hold arcs have none
-write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+# The model, with the derates carried into its input checks, and its early twin for hold
+write_derated_timing_model $level $corner $out_dir/${level}_$corner.lib min
 set file [open $out_dir/${level}_$corner.lib]
 set text [read $file]
 close $file
@@ -74,7 +75,7 @@ foreach clock [all_clocks] {
 puts "handoff: $out_dir/${level}_$corner.lib"
 
 # The abstract, which the layout stage completes into the hand-off
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/handoff_abstract.lef
-  puts "handoff: $level_dir/handoff_abstract.lef"
+if {[info exists ::env(ABSTRACT)] && $::env(ABSTRACT) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
+  puts "handoff: $::env(ABSTRACT)"
 }
