@@ -87,7 +87,7 @@ scan-%: $(BUILD)/%/scan.odb ;
 place-%: $(BUILD)/%/place.odb ;
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth_cells.rpt $(PIPE)/outline.tcl flow/stages/floorplan.tcl flow/lib.tcl flow/%/setup.tcl \
-                          flow/%/floorplan.tcl constraints/%.sdc
+                          flow/%/floorplan.tcl constraints/%.sdc $$(wildcard pins/$$*.*.pins)
 	$(call run_openroad,$*,flow/stages/floorplan.tcl,floorplan)
 $(BUILD)/%/power.odb: $(BUILD)/%/floorplan.odb flow/stages/power.tcl
 	$(call run_openroad,$*,flow/stages/power.tcl,power)
@@ -144,7 +144,7 @@ $(BUILD)/%/reports/shift.timing.rpt: $(BUILD)/%/place.odb flow/stages/shift.tcl
 PLACED_VIEWS := $(PIPE)/placed
 $(TOP)/floorplan.odb: $(PLACED_VIEWS)/cce_pipe.lef $(PLACED_VIEWS)/cce_pipe_SS.lib
 $(TOP)/floorplan.odb $(TOP)/power.odb $(TOP)/scan.odb $(TOP)/place.odb $(TOP)/reports/shift.timing.rpt: export PIPE_VIEWS := placed
-$(PLACED_VIEWS)/cce_pipe.lef $(PLACED_VIEWS)/cce_pipe_SS.lib &: $(PIPE)/place.odb flow/stages/abstract.tcl
+$(PLACED_VIEWS)/cce_pipe.lef $(PLACED_VIEWS)/cce_pipe_SS.lib &: $(PIPE)/place.odb flow/stages/abstract.tcl flow/timing_model.tcl
 	CORNER=SS ABSTRACT_SOURCE=place VIEW_DIR=$(PLACED_VIEWS) $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_placed_SS)
 # and shares its chains out by the lengths that the pipe's stitching wrote
 $(TOP)/place.odb: $(PIPE)/place.odb
@@ -154,9 +154,9 @@ abstract: $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib $(PIPE)/cce_pipe_TT.lib $
 # make ci and make early stop at placement, so they write the views from the placed pipe
 ABSTRACT_SOURCE ?= $(if $(filter ci early,$(MAKECMDGOALS)),place,final)
 export ABSTRACT_SOURCE
-$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib &: $(PIPE)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl
+$(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib &: $(PIPE)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl flow/timing_model.tcl
 	CORNER=SS $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_SS)
-$(PIPE)/cce_pipe_%.lib: $(PIPE)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl
+$(PIPE)/cce_pipe_%.lib: $(PIPE)/$(ABSTRACT_SOURCE).odb flow/stages/abstract.tcl flow/timing_model.tcl
 	CORNER=$* $(call run_openroad,cce_pipe,flow/stages/abstract.tcl,abstract_$*)
 
 pipe: $(PIPE)/place.odb picture-pipe

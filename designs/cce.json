@@ -7,7 +7,6 @@
     "rtl/cce_reset_check.sv",
     "rtl/cce_sram_64x256.sv",
     "rtl/cce_sram_64x28.sv",
-    "rtl/cce_skid_buffer.sv",
     "rtl/cce_output_buffer.sv",
     "rtl/cce_column_buffer.sv",
     "rtl/cce_pipe_in.sv",

@@ -32,7 +32,7 @@
     "files": [
       "rtl/cce_sync.sv",
       "rtl/cce_reset_sync.sv",
-      "rtl/cce_skid_buffer.sv",
+      "rtl/cce_output_buffer.sv",
       "rtl/cce_dist.sv",
       "rtl/cce_merge_column.sv",
       "rtl/cce_merge.sv",

@@ -333,7 +333,11 @@ Every fix below is in the specification, and no requirement was eased.
        timed from the late arrival at the registers' mean into head registers that capture at their
        early arrival, read -87 to -93 ps on the ECO round's estimate.
      - serious
-     - None yet. The tag choice would be registered a cycle ahead, which costs a tag a cycle that no
-       figure of the specification bounds, and the output head's load would take one gate after
-       ready. Both are RTL changes for the next pass.
-     - sign-off ``slack`` of the top (``runs/top_g.rst``)
+     - The tag choice is registered a cycle ahead. The chosen tag crosses the strip into a register
+       of its own and joins a three-entry output buffer at the pins in the next cycle, and the choice
+       counts it, so ``tag_ready`` never reaches the choice. A tag costs one cycle more, which no
+       figure of the specification bounds. Each sector channel's control pins stand in the middle of
+       its data pins, so ``ready`` is at most half a channel from a head register. The head's load
+       still takes ``ready`` through a fan-out tree of 272 loads. Not yet laid out.
+     - bench runs ``backpressure`` and ``random`` (tags), sign-off ``slack`` of the top after its next
+       layout (``runs/top_g.rst``)

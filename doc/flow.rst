@@ -196,7 +196,8 @@ All wide interfaces are on the south edge on M5 at 0.336 um: sector channel 0 at
 fragment input in the middle with ``clk``, ``rst_n`` and the tag between its two halves, and sector
 channel 1 at the east, 1,117 pins in all. The fragment bus runs from bit 0 to bit 543 along the edge
 (the blender's pixel-major order), and each sector bus is byte-interleaved (bit 0 of bytes 0 to 31,
-then bit 1 of bytes 0 to 31, and so on). AHB-Lite enters on the west edge and scan on the east edge,
+then bit 1 of bytes 0 to 31, and so on), with its control pins between bit 3 and bit 4 of the
+bytes, so that ``ready`` is no more than half a channel from any data register. AHB-Lite enters on the west edge and scan on the east edge,
 both on M4 within the strip.
 
 The top routes on M2 to M7. Its grid has rails and M5 and M6 straps every 5.4 um in the strip, M7

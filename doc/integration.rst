@@ -82,7 +82,9 @@ The fragment bus runs from bit 0 at the west to bit 543 at the east, the blender
 order, so that pixel ``p`` of a beat (bits ``136p`` to ``136p + 135``) sits on one stretch of the
 edge. Each sector bus is byte-interleaved in the L2 slice's order: bit 0 of bytes 0 to 31 first
 (``sec0_data[0]``, ``[8]``, ``[16]`` and so on to ``[248]``), then bit 1 of bytes 0 to 31, and so
-on. The channel's ``last``, ``index``, ``id``, ``valid`` and ``ready`` follow its data. Laid out in
+on. The channel's ``last``, ``index``, ``id``, ``valid`` and ``ready`` stand in the middle of its
+data, between bit 3 and bit 4 of the bytes, since ``ready`` reaches every data register of its
+channel. Laid out in
 the same order on the other side, the buses reach the blender and the L2 slice without crossing.
 The exact place of each pin is in ``cce.pins.csv``, which is read from the final database and
 checked against the pin-order files.

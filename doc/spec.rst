@@ -364,7 +364,11 @@ A pipe's oldest tag may go to the tag channel only while that count is above zer
 falls by one when it goes.
 Because a pipe's tiles can change channel only after the previous tile's last sector is accepted,
 the last sectors of one pipe are accepted in tile order, so each tag follows its own last sector.
-The tag channel has a two-entry output buffer and takes tags from the pipes by round robin.
+The tag channel takes tags from the pipes by round robin, one a cycle.
+The chosen tag is registered once and joins a three-entry output buffer at the pins at the end of
+the next cycle, so a tag chosen in cycle ``t`` can be offered in cycle ``t + 2`` at the earliest.
+A tag may be chosen while the output buffer holds at most two entries, counting the tag chosen in
+the previous cycle, so ``tag_ready`` never reaches the choice.
 
 Status registers (``cce_regs``)
 -------------------------------

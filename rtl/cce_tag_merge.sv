@@ -1,7 +1,8 @@
 // Tag merge. Each pipe's tags wait in a two-entry buffer, and a pipe's oldest tag may leave
 // only after the last sector of its tile has been accepted at a sector port. We count those
 // accepted last sectors per pipe, which works because a pipe's last sectors are accepted in
-// tile order. The tag port takes tags from the pipes by round robin.
+// tile order. The tag port takes tags from the pipes by round robin, and the chosen tag is
+// registered once before it joins the output buffer at the pins.
 module cce_tag_merge #(
   parameter int PIPES = 8
 ) (
@@ -38,7 +39,7 @@ module cce_tag_merge #(
   logic [7:0][15:0] landing_word;
   logic [7:0][15:0] overflow_word;
   logic [7:0] grant;
-  logic full;
+  logic room;
 
   for (genvar p = 0; p < 8; p++) begin : buffer
     if (p < PIPES) begin : present
@@ -122,7 +123,7 @@ module cce_tag_merge #(
   logic [7:0] eligible;
   logic [7:0] mask;
 
-  assign eligible = {8{!full}} & head_valid & released;
+  assign eligible = {8{room}} & head_valid & released;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -145,7 +146,7 @@ module cce_tag_merge #(
     end
   end
 
-  // Zero without a grant, as the output buffer needs
+  // Chosen tag
   logic [15:0] chosen;
   logic [7:0] from_landing;
   logic [7:0] from_overflow;
@@ -160,20 +161,43 @@ module cce_tag_merge #(
     end
   end
 
+  // The chosen tag crosses the strip into a register of its own, and joins the output buffer at the
+  // end of the next cycle. The choice counts that tag as already in the buffer, so tag_ready never
+  // reaches it.
+  logic staged_valid;
+  logic [15:0] staged;
+  logic [1:0] level;
+
+  always_ff @(posedge clk) begin
+    staged <= chosen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= grant != 8'd0;
+    end
+  end
+
+  assign room = 3'(level) + 3'(staged_valid) <= 3'd2;
+
   // Output buffer
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] skid;
+  logic [15:0] second;
+  logic [15:0] third;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  cce_skid_buffer #(
+  cce_output_buffer #(
     .WIDTH(16)
   ) u_output (
     .clk    (clk),
     .rst_n  (rst_n),
-    .take   (grant != 8'd0),
-    .in_data(chosen),
-    .full   (full),
-    .skid   (skid),
+    .take   (staged_valid),
+    .in_data(staged),
+    .level  (level),
+    .second (second),
+    .third  (third),
     .valid  (tag_valid),
     .ready  (tag_ready),
     .data   (tag_data)
@@ -194,7 +218,7 @@ module cce_tag_merge #(
       coded_event <= accept && tag_data[3:0] < 4'd9;
       raw_event <= accept && tag_data[3:0] == 4'd9;
       stall_event <= tag_valid && !tag_ready;
-      empty <= head_valid == 8'd0 && !tag_valid;
+      empty <= head_valid == 8'd0 && !staged_valid && !tag_valid;
     end
   end
 endmodule

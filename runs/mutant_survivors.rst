@@ -88,6 +88,11 @@ whenever it is free (commit ``7019912``) number the draw anew once more. The run
 caught 30 of 30 and 19 of 20. The one survivor is mutant 101, the ``!hold`` stuck at 1 on pipe 2
 above.
 
+The tag merge's choice registered a cycle ahead, with its three-entry output buffer, numbers the
+draw anew. The run of ``signoff run --only lock,design,bench,coverage,mutants`` on that RTL caught
+29 of 30 and 19 of 20. The survivors are mutant 29, the ``claim`` comparison of mutant 27 above, now
+on pipe 4, and mutant 101, the ``!hold`` stuck at 1 on pipe 2.
+
 A bench error on the way
 ------------------------
 

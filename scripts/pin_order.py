@@ -16,18 +16,23 @@ def byte_interleaved(name, width=256):
     return [f"{name}[{8 * byte + bit}]" for bit in range(8) for byte in range(width // 8)]
 
 
-def sector_channel(prefix, credit=None):
-    pins = byte_interleaved(f"{prefix}data")
-    pins += [f"{prefix}last"] + bus(f"{prefix}index", 4) + bus(f"{prefix}id", 8) + [f"{prefix}valid"]
-    pins += [credit] if credit else [f"{prefix}ready"]
-    return pins
+def sector_channel(prefix, credit=None, centred=False):
+    """Data, then the control pins. Centred, the control pins stand between bits 3 and 4 of the bytes."""
+    data = byte_interleaved(f"{prefix}data")
+    control = [f"{prefix}last"] + bus(f"{prefix}index", 4) + bus(f"{prefix}id", 8) + [f"{prefix}valid"]
+    control += [credit] if credit else [f"{prefix}ready"]
+    if centred:
+        return data[:128] + control + data[128:]
+    return data + control
 
 
 def top_edges():
     fragment = ["frag_valid", "frag_ready", "frag_first"] + bus("frag_id", 8)
     data = bus("frag_data", 544)
     centre = ["clk", "rst_n", "tag_valid", "tag_ready"] + bus("tag_data", 16)
-    south = sector_channel("sec0_") + fragment + data[:272] + centre + data[272:] + sector_channel("sec1_")
+    # The ready inputs reach every data register of their channel, so they stand at its middle
+    south = sector_channel("sec0_", centred=True) + fragment + data[:272] + centre + data[272:]
+    south += sector_channel("sec1_", centred=True)
     west = ["hclk", "ahb_hresetn", "ahb_hsel"] + bus("ahb_haddr", 12) + bus("ahb_htrans", 2) + ["ahb_hwrite"]
     west += bus("ahb_hsize", 3) + bus("ahb_hburst", 3) + bus("ahb_hprot", 4) + bus("ahb_hwdata", 32)
     west += ["ahb_hready"] + bus("ahb_hrdata", 32) + ["ahb_hreadyout", "ahb_hresp"]

@@ -1,5 +1,6 @@
 # Abstract and timing view of the pipe, one corner a session (CORNER = SS, TT or FF)
 source flow/lib.tcl
+source flow/timing_model.tcl
 source flow/$level/setup.tcl
 source flow/$level/clock.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -32,5 +33,6 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   puts "abstract: $view_dir/$level.lef"
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+# The derates go into the input checks, as the top's sign-off applies its own only to the arcs
+write_derated_timing_model $level $corner $view_dir/${level}_$corner.lib
 puts "abstract: $view_dir/${level}_$corner.lib"
