@@ -33,7 +33,7 @@ proc port_times {} {
           set slack [$path slack]
           # An unconstrained path has an infinite slack. An unread input's buffer still starts paths,
           # with no required time, which reads as zero.
-          if {$slack > 1.0 || [$path required] == 0.0} continue
+          if {$slack > 1.0 || ($input && [$path required] == 0.0)} continue
           if {$worst eq "" || $slack < [lindex $worst 0]} {
             set worst [list $slack [expr {$input ? [$path required] : [$path arrival]}]]
           }
@@ -88,7 +88,11 @@ foreach view [glob -nocomplain $lib_dir/liberty/asap7sc7p5t_*_${corner}_*.lib] {
 # The model for the latest paths and its early twin for the earliest
 read_liberty -max $model
 read_liberty -min $min_model
-set cells [get_lib_cells -quiet [file rootname [file tail $model]]/$level]
+set file [open $model]
+set head [read $file 200]
+close $file
+if {![regexp {library\s*\(\s*"?([^")\s]+)} $head -> library]} { puts "FAIL: $model names no library"; exit 1 }
+set cells [get_lib_cells -quiet $library/$level]
 if {[llength $cells] != 1} { puts "FAIL: $model has no cell $level"; exit 1 }
 
 # A wrapper with the model's ports, so that the SDC finds them as ports
