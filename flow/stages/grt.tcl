@@ -21,20 +21,21 @@ foreach {name x0 x1 y0 y1} $congestion_cuts {
 # Macro clock pins aligned again on the routed clock wires. A far-row pipe's clock wire crosses the
 # near row on M7, and on the routed estimate the pipes' arrivals were up to 96 ps off the tree stage's.
 # Two passes, since a moved buffer's wire is known only after the router has taken it up. The
-# reroute gets the first route's rounds on the overflow: top H's strip stood at 95% of its tracks,
-# its reroute with 5 rounds ended with congestion and kept no routes (EST-0005 at the next estimate).
+# incremental route must allow congestion from its start: top H's reroute, with its strip at 95% of
+# its tracks, ended with congestion and kept no routes (EST-0005 at the next estimate), with 5 rounds
+# on the overflow as with 30.
 if {[info exists realign_macro_clocks] && $realign_macro_clocks} {
   set root_net_name [[[[ord::get_db_block] findBTerm $macro_clock_port] getNet] getName]
   foreach pass {1 2} {
     estimate_parasitics -global_routing
     set hung [hung_macro_clocks]
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
     align_macro_clocks $hung [mean_register_arrival] $root_net_name global_routing
     detailed_placement
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
-    global_route -end_incremental {*}$global_route_args
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
   }
   estimate_parasitics -global_routing
