@@ -12,6 +12,11 @@ set open_masters [expr {[info exists global_route_open_masters] ? $global_route_
 foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
 
 global_route -congestion_report_file $report_dir/grt.congestion.rpt -verbose {*}$global_route_args
+# A level whose first route may end with congestion lets every incremental route do the same, from its
+# start. Top H's strip stood at 95% of its tracks, and each incremental route there ended with some
+# congestion: without the option at its start it kept no routes (EST-0005 at the next estimate), and
+# without it at its end it stopped (GRT-0116).
+set incremental_args [expr {"-allow_congestion" in $global_route_args ? {-allow_congestion} : {}}]
 # The grid's capacities are set now; the masters are blocks again for placement and its checks
 foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
 foreach {name x0 x1 y0 y1} $congestion_cuts {
@@ -20,22 +25,19 @@ foreach {name x0 x1 y0 y1} $congestion_cuts {
 
 # Macro clock pins aligned again on the routed clock wires. A far-row pipe's clock wire crosses the
 # near row on M7, and on the routed estimate the pipes' arrivals were up to 96 ps off the tree stage's.
-# Two passes, since a moved buffer's wire is known only after the router has taken it up. The
-# incremental route must allow congestion from its start: top H's reroute, with its strip at 95% of
-# its tracks, ended with congestion and kept no routes (EST-0005 at the next estimate), with 5 rounds
-# on the overflow as with 30.
+# Two passes, since a moved buffer's wire is known only after the router has taken it up.
 if {[info exists realign_macro_clocks] && $realign_macro_clocks} {
   set root_net_name [[[[ord::get_db_block] findBTerm $macro_clock_port] getNet] getName]
   foreach pass {1 2} {
     estimate_parasitics -global_routing
     set hung [hung_macro_clocks]
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental {*}$incremental_args
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
     align_macro_clocks $hung [mean_register_arrival] $root_net_name global_routing
     detailed_placement
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
-    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    global_route -end_incremental {*}$incremental_args -congestion_iterations 5
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
   }
   estimate_parasitics -global_routing
@@ -55,17 +57,18 @@ set setup_margin [expr {[info exists grt_setup_margin] ? $grt_setup_margin : 0}]
 # repair keeps the routes up to date itself.
 set repair_parasitics [expr {[info exists grt_repair_parasitics] ? $grt_repair_parasitics : "global_routing"}]
 proc repair_and_reroute {repair_parasitics report script} {
+  global incremental_args
   if {$repair_parasitics eq "placement"} {
     estimate_parasitics -placement
-    global_route -start_incremental
+    global_route -start_incremental {*}$incremental_args
     uplevel 1 $script
   } else {
     estimate_parasitics -global_routing
     uplevel 1 $script
-    global_route -start_incremental
+    global_route -start_incremental {*}$incremental_args
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report
+  global_route -end_incremental {*}$incremental_args -congestion_report_file $report
 }
 
 # The scan controls are freed as at placement, so that the scan enable tree is repaired on its wires too
