@@ -16,7 +16,9 @@ D: sign-off run of the routed trial top"), as is top F with the far-row and cloc
 F: far-row repeaters, closed channels, port-register gates and setup repair on routed wires"). Top G
 is the top on the RTL with the sector channels' choice registered a cycle ahead, taken through its
 ECO round and a whole sign-off run (record "Top G: the channel choice a cycle ahead, and the output
-registers at their pins").
+registers at their pins"). Release 1.0 (record "Release 1.0") rebuilt top G from a clean checkout
+by ``make signoff``, with the same layout and the same figures, and its hand-off views are those
+that this page describes.
 Their figures show the size to expect, and every one of them is measured again on the first
 hand-off that is signed off.
 
@@ -106,7 +108,8 @@ loses 40 ps of setup at the blender.
 
 The mean is written to ``cce_<corner>.clock.rpt``, and the model carries the earliest and latest
 register arrival as the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``. The hand-off
-views of top G (``runs/top_g.rst``) measured, over the 12,018 registers of both clocks:
+views of release 1.0 (the same as top G's, ``runs/top_g.rst``) measured, over the 12,018 registers of
+both clocks:
 
 ======  ===============================  =================================
 corner  register mean arrival (ps)       model min and max at ``clk`` (ps)
@@ -239,11 +242,11 @@ Each corner comes as two libraries, read together: ``cce_SS.lib`` with ``read_li
 * It sets the SDC's 5% derates aside, and the slice's own derates reach only a model's delay arcs,
   never its checks. Each input's setup and hold values therefore carry the change that the derates
   make inside the block to that input's required time (the capture clock and the data path), up to
-  48.0 ps at SS and 31.4 ps at FF on top G.
+  48.0 ps at SS and 31.4 ps at FF on release 1.0.
 * It writes one clock-to-output arc for the earliest and the latest path, taken from the latest
   analysis with the worst slew at every pin. The ``_min`` library moves each output's arcs by the
   difference between the earliest and the latest arrival there, up to 42.6 ps at SS and 23.7 ps at
-  FF on top G.
+  FF on release 1.0.
 
 It leaves out:
 
@@ -255,8 +258,8 @@ It leaves out:
 ``make check-handoff`` compares each level's models with its flat netlists at SS and FF. Because the
 budgets count from a register arrival that the model does not have, it compares at each input the
 required time of the worst path and at each output its arrival, each of which moves the slack one
-for one. It fails on a difference over 10 ps at any port but the block's ``rst_n``. On top G's
-database the block's models came within 7.3 ps at SS and 3.5 ps at FF. Written without the two
+for one. It fails on a difference over 10 ps at any port but the block's ``rst_n``. On release
+1.0's views the block's models came within 7.3 ps at SS and 3.5 ps at FF. Written without the two
 corrections, they had failed it by up to 49.6 ps at the inputs and 35 ps for hold at the outputs.
 The pipe's models fail it at their outputs. Its inputs come within 6 ps, but at the 45 fF that its
 SDC puts on each output, the clock-to-output arcs are 24 to 117 ps early at SS against the flat

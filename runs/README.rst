@@ -96,7 +96,21 @@ top G, held at pins     grt        stopped                            2 (95%)
 top G, M7 at 90%        grt        -73.9       -28,837.9   -39.3      0 (93%)              112,461 (73%)
 top G, M7 at 90%        route                                         0          0
 top G, ECO round 3      final      -113.5      -7,379.1    -19.0      0          0         112,839 (73%)
+release 1.0, pipe       place      -6.6        -49.5       +15.9      not run    not run   8,614 (51%)
+release 1.0, pipe       final      +0.7        0.0         +30.4      0          0         9,065 (53%)
+release 1.0, top        place      -16.3       -437.4      +30.1      not run    not run   111,700 (72%)
+release 1.0, top        cts        -66.7       -21,353.7   +5.4                            112,398 (73%)
+release 1.0, top        grt        -73.9       -28,837.9   -39.3      0 (93%)              112,461 (73%)
+release 1.0, top        final      -113.5      -7,379.1    -19.0      0          0         112,839 (73%)
+top H, tag staged       place      -16.4       -332.8                 not run    not run
+top H, tag staged       cts        -36.7       -5,493.8
+top H, tag staged       grt        -59.3       -13,980.9              0 (95%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
+
+The rows ``release 1.0`` are the release run of commit ``fc33328`` from a clean checkout
+(``runs/release_1_0.rst``), which gave the pipe's clean rebuild and top G again, stage by stage. The
+rows ``top H`` are the top on the registered tag choice of commit ``08aa632``, built beside it on 6
+threads (``runs/top_h.rst``); their hold and area columns were not read.
 
 The rows ``clean rebuild`` are the pipe built again from an empty build folder by ``make`` on 8
 threads, which repeated the signed-off pipe, and the rows ``top G`` the top on the RTL with the

@@ -93,6 +93,66 @@ draw anew. The run of ``signoff run --only lock,design,bench,coverage,mutants`` 
 29 of 30 and 19 of 20. The survivors are mutant 29, the ``claim`` comparison of mutant 27 above, now
 on pipe 4, and mutant 101, the ``!hold`` stuck at 1 on pipe 2.
 
+Survivors of the pipe-level draw
+--------------------------------
+
+The pipe configuration draws its mutants from ``cce_pipe`` and the units inside it, and the
+top-level bench tests each one in all six pipes at once. The run of ``signoff run
+signoff/cce_pipe.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit
+``08aa632`` caught 26 of 30 and 19 of 20. It left five survivors, mutants 2, 6, 10 and 22 of the
+whole draw and mutant 101 of the control draw. None of them changes what the ports or the status
+registers show beyond what the specification allows, so the bench is unchanged. The top
+configuration's run on the same RTL caught 29 of 30 and 19 of 20, with mutants 29 and 101 of its
+own draw as above.
+
+Mutant 2 counts the pixels that hold slot 2 in pass one's test for a surely coded tile even when
+every residual of slot 2 is zero. A tile that passes the test with 53 holders of nonzero slots or
+fewer, but not once the holders of slot 2 are added, then waits for the raw decision, and pass
+two starts one cycle later with the same slots. Such a tile has two pointer planes and at least
+two sectors, and no case tile is one of them. We made 64 of them with the reference model (four
+fragments in every pixel, widths 1 to 3 on slots 0, 1 and 3, none on slot 2, ``L`` from 382 to
+472) and sent them in place of class 5 in the latency run. Their worst latency was 16 cycles
+without the mutant and 17 with it, and every sector and tag was correct. The specification
+gives no latency per tile, only the limit of 24 cycles, and one more cycle of pass two stays far
+inside the 32 cycles that a pipe stage may take per tile, so no test can tell the two apart.
+
+Mutant 6 drops pass two's term from the pipe's ``idle``, which ``STATUS`` shows. Pass two holds
+a tile from the cycle after the tile's last beat is written, when it may read the first word
+ahead, until its last slot has gone to the packer. Until pass one hands the tile over, pass one is
+busy, because its slot pointer is behind the input's tail. The hand-over sets pass one's
+descriptor valid and the sector output's reservation at the same edge, and the reservation (nine
+buffer entries and one tile credit) comes back only when the tile's tag has left and been
+acknowledged. That is many cycles after pass two's last slot, since the packer must first close
+the last sector and the sector output must send it. So in every cycle in which pass two is busy,
+pass one or the sector output is busy too, and the other four terms already hold ``idle`` low.
+A check bound into every pipe for the twelve bench runs (outside the bench, which may not reach
+inside the design) found no cycle in which pass two was busy and the other four units idle.
+
+Mutant 101 loads the raw tail register at every raw issue, not only at even words. The
+register is read only at the first issue of an odd word, which puts pixel 1's top byte at the
+bottom of slot 2 of the beat, and the second stage takes that value at the same edge at which
+the mutant overwrites it. Words of a raw tile issue in order, an even word once and then its odd
+word twice, and every tile starts at word 0, so the next read comes after the next even word,
+which reloads the register with the right byte in both designs. The same bound check compared
+the register at every read with a copy loaded at every raw issue, over all twelve runs, and
+found no difference.
+
+Mutants 10 and 22 are in the controls of pass two's second compaction stage, which move each
+bit of a record down by the 8, 16 and 32 parts of its field's shift. Mutant 10 forces bit 2 of
+``room[9]`` high in the test that bit 2 of byte 9 holds a bit of field 9 (G of slot 2). The test
+changes only when ``room[9]`` is 0, 1 or 2, and then that position holds no field bit and is
+zero after the first stage, so the extra controls move a zero down with field 9. Mutant 22
+leaves the 32 tag of bit 105 (byte 13) in place when the 8 control moves that bit, so the stale
+tag stays at a position that the bit has left. The bit had a shift of 40 to 47 or 56 to 63. A
+field's shift is at most 8 more than the one before it, so every bit that can move onto that
+position in the 8 or 16 step carries the 32 tag itself. We checked both on a bit model of the
+compaction network, which first matched the record layout of the specification on random
+width sets and found the change when the sign bit of the same ``room[9]`` compare was forced.
+For mutant 10 it found no difference in any of the 189,540 width sets in which the test changes
+(fields 8 to 11 exhaustively, over every sum of the widths before them, with three and four
+fragments), and for mutant 22 none in the 423,468 width sets that leave the tag behind. The
+model is a scratch script and is not kept in the repository.
+
 A bench error on the way
 ------------------------
 

@@ -1,0 +1,65 @@
+Top H: the tag choice a cycle ahead, and the sector control pins mid-channel
+===========================================================================
+
+Top G's sign-off run missed setup by 113.5 ps at SS from a tag buffer's ``overflow_valid`` across
+the strip, through the tag merge's eligibility, round robin and 16-bit multiplexer, into
+``tag_data`` (``runs/top_g.rst``). The next group of misses ran from ``sec1_ready`` (-85.4 ps) and
+``sec0_ready`` (-45.6 ps) into the sector head registers, with each channel's ``ready`` pin at the
+far end of its 272 pins. Top H is the top built on commit ``08aa632`` with three changes:
+
+* the chosen tag is registered once (``staged``) and joins a three-entry output buffer at the pins
+  in the next cycle, and the choice counts the tag in flight, so ``tag_ready`` never reaches it;
+* each sector channel's control pins (``last``, ``index``, ``id``, ``valid``, ``ready``) stand in
+  the middle of its data pins, between bit 3 and bit 4 of the bytes;
+* the pipe's timing views carry the derates in their input checks (``flow/timing_model.tcl``).
+
+The bench passed all 16 runs on the new tag merge, with 100% coverage, and the mutant run caught 29
+of 30 and 19 of 20, the survivors being the two known ones (``runs/mutant_survivors.rst``).
+
+How it was built
+----------------
+
+Top H was built beside the release run (``runs/release_1_0.rst``), in a folder of its own, on 6
+threads at a lower priority (``make FLOW_THREADS=6``). The pipe is top G's, which the release run
+rebuilt stage by stage with the same figures. Its databases were copied in and given dates after the
+sources', so that make took them as built. Only the pipe's views were written again, since the
+abstract stage changed. The placement therefore differs from what ``make`` at the pinned thread
+counts gives (six for the top up to placement, eight after), and the figures below are those of
+this build.
+
+=====================================  ==================  ==================
+figure                                 top G               top H
+=====================================  ==================  ==================
+setup after placement                  -16.3 ps            -16.4 ps
+total negative, after placement        -437.4 ps           -332.8 ps
+setup after the tree                   -66.7 ps            -36.7 ps
+total negative, after the tree         -21,354 ps          -5,494 ps
+setup at global route, before repair   -267.8 ps           -136.1 ps
+total negative, same                   -69,058 ps          -20,241 ps
+=====================================  ==================  ==================
+
+Global route
+------------
+
+The strip's busiest cut stood at 95% of its tracks after the first route, which ended without
+overflow after 11 extra rounds. The reroutes that follow it in the stage then failed twice:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first came from the reroute after the pipe clocks' alignment, whose incremental route did not
+allow congestion at its start and so kept no routes when it ended with some. Thirty rounds on the
+overflow in place of five changed nothing. The second came from the reroute after slew repair, which
+did not allow congestion at its end. Every incremental route of the stage now allows congestion
+where the level's first route does (commits ``5dcb1fc`` and ``4ed8dd2``), as the top's first route
+already did, and the detailed router clears what is left.
+
+After global routing, before repair, the worst paths are still the tag merge's, now into the
+``staged`` register: from ``staged_valid`` through the room test, the eligibility and the round
+robin to the multiplexer (-136.1 ps), and from a pipe's ``last_count`` through the same logic
+(-133.5 ps). The choice depends on the tag chosen in the cycle before, and the pipes' tag buffers
+stand under their columns across the strip, so the loop still crosses the strip in one cycle.
