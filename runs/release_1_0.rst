@@ -33,13 +33,20 @@ pipe and top to GDS                    20:04 to 22:49          both levels built
 ``make signoff``: own checks           23:07 to 23:46          flat timing and the top's clock-path
                                                                slew fail, the rest pass
 ``make handoff``                       23:03 to 23:09          every view written
+``make signoff-top``, alone            23:47 to 00:22          ``SIGNOFF OPEN``, 26 passed, slack and
+                                                               electrical open, recorded
+``make own-checks``, again             00:22 to 00:59          flat timing and the top's clock-path
+                                                               slew fail, the rest pass
 =====================================  ======================  ======================================
 
 The make's own sign-off run of the top was killed three minutes in by the kernel's out-of-memory
 killer (``Out of memory: Killed process 18618 (python3)``). The release run of the top, the hand-off,
 the own checks and a trial build of the next top (``runs/top_h.rst``) shared the machine's 47 GB
 with it at the time. ``make signoff-top`` was run again alone afterwards, on the same build, with
-``--record``, and the own checks after it (below).
+``--record``. It ended ``SIGNOFF OPEN`` (slack and electrical open, the rest passing) with the same
+figures as the release run (setup -113.5 ps, hold -20.2 ps, 276.38 mW), which are those of top G
+already in ``runs/signoff.csv``, so the recorded file did not change. The own checks were run
+again after it, on its outputs (below).
 
 The release run of the top:
 
@@ -72,6 +79,9 @@ it. It passes in the working checkout.
 
 Own checks
 ----------
+
+Both runs of the own checks gave the same results, the second on the outputs of the sign-off run
+that ended ``SIGNOFF OPEN``.
 
 =======================================  ==========================================================
 check                                    result on the release run's final outputs
