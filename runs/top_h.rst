@@ -36,6 +36,11 @@ setup after the tree                   -66.7 ps            -36.7 ps
 total negative, after the tree         -21,354 ps          -5,494 ps
 setup at global route, before repair   -267.8 ps           -136.1 ps
 total negative, same                   -69,058 ps          -20,241 ps
+setup at global route, after repair    -73.9 ps            -59.3 ps
+total negative, same                   -28,838 ps          -13,981 ps
+setup routed, on the route extraction  -77.3 ps            -68.9 ps
+total negative, same                   -28,524 ps          -19,120 ps
+setup after the ECO's repair, estimate -87.1 ps            -57.6 ps
 =====================================  ==================  ==================
 
 Global route
@@ -63,3 +68,17 @@ After global routing, before repair, the worst paths are still the tag merge's, 
 robin to the multiplexer (-136.1 ps), and from a pipe's ``last_count`` through the same logic
 (-133.5 ps). The choice depends on the tag chosen in the cycle before, and the pipes' tag buffers
 stand under their columns across the strip, so the loop still crosses the strip in one cycle.
+
+After repair the tag merge is gone from the worst paths. Global routing ended at -59.3 ps with
+1,959 hold buffers, and detailed routing ended clean (0 violations). On the route stage's
+extraction every worst path runs from ``sec0_ready`` into a sector data register (-68.9 ps at
+``sec0_data[138]``), and after the ECO round's repair and 97 delay buffers on 68 port-register
+leaves its estimate reads -57.6 ps on the same group, with ``sec1_ready`` into ``sec1_last`` next.
+Putting ``ready`` mid-channel took the sector group from -85.4 ps (``sec1_ready`` on top G's
+sign-off run) to about -60 ps, and no further. The ready input still reaches each channel's 272
+head registers through a buffer tree and the head's load multiplexer, in the cycle that its 475 ps
+budget leaves. The next RTL step takes ``ready`` off the data registers altogether: the output
+buffer's entries stay where they are written, a one-hot read pointer register selects the head
+through one AND-OR gate a bit, and ``ready`` reaches only the pointers and the fill level. The
+flow's pinning of port registers and its leaf alignment would then follow the output's gate to
+its entries.
