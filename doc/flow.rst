@@ -288,7 +288,10 @@ estimates, and a far-row pipe's clock wire crosses the near row on M7, so on the
 pipes came out from 332 to 522 ps against a target of 420 ps. The global route stage therefore aligns
 them again on global-route parasitics (``realign_macro_clocks``), in two passes with an incremental
 route each, since a moved buffer's new wire is known only once the router has taken it up. A macro's
-own buffer or repeater is never a branch that another macro hangs on.
+own buffer or repeater is never a branch that another macro hangs on. At the top, whose first route
+may end with congestion, every incremental route allows congestion too, from its start: top H's strip
+stood at 95% of its tracks, and an incremental route that did not allow it at its start kept no
+routes, and one that did not allow it at its end stopped.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so that ``at_mean_arrival`` gives
 every port delay a reference pin at the registers' mean arrival. Every later stage estimates the wires
@@ -375,6 +378,11 @@ holds every port register within 47.6 ps of the port registers' own mean.
 The pipe's views are written from its final database with extracted wires, one corner a session,
 because with several corners loaded every view gets the slow corner's clock-to-output. The SDC leaves
 out its driving cells for the views, since ``write_timing_model`` counts the clock's into every arc.
+``write_timing_model`` also sets the SDC's derates aside, while the top applies its own only to the
+view's delay arcs, so ``flow/timing_model.tcl`` adds to each input's setup and hold check the change
+that the derates make to that input's required time inside the pipe (up to 20.3 ps at SS). The
+hand-off models of both levels are written the same way, each with an early twin whose
+clock-to-output arcs hold the earliest arrival (``doc/integration.rst``).
 
 Constraints
 -----------
