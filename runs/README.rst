@@ -105,6 +105,7 @@ release 1.0, top        final      -113.5      -7,379.1    -19.0      0         
 top H, tag staged       place      -16.4       -332.8                 not run    not run
 top H, tag staged       cts        -36.7       -5,493.8
 top H, tag staged       grt        -59.3       -13,980.9              0 (95%)
+top H, tag staged       route      -68.9       -19,120.4              0          0
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows ``release 1.0`` are the release run of commit ``fc33328`` from a clean checkout
