@@ -106,6 +106,7 @@ top H, tag staged       place      -16.4       -332.8                 not run   
 top H, tag staged       cts        -36.7       -5,493.8
 top H, tag staged       grt        -59.3       -13,980.9              0 (95%)
 top H, tag staged       route      -68.9       -19,120.4              0          0
+top H, tag staged       final      -56.6       -8,073.0               0          0         113,200 (73%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows ``release 1.0`` are the release run of commit ``fc33328`` from a clean checkout

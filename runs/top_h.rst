@@ -41,6 +41,7 @@ total negative, same                   -28,838 ps          -13,981 ps
 setup routed, on the route extraction  -77.3 ps            -68.9 ps
 total negative, same                   -28,524 ps          -19,120 ps
 setup after the ECO's repair, estimate -87.1 ps            -57.6 ps
+setup after the ECO round (final)      -113.5 ps           -56.6 ps
 =====================================  ==================  ==================
 
 Global route
@@ -82,3 +83,56 @@ buffer's entries stay where they are written, a one-hot read pointer register se
 through one AND-OR gate a bit, and ``ready`` reaches only the pointers and the fill level. The
 flow's pinning of port registers and its leaf alignment would then follow the output's gate to
 its entries.
+
+The ECO round and a sign-off run
+--------------------------------
+
+The ECO round repaired 2,057 hold endpoints with 3,358 hold buffers, against top G's round, since
+the pipe's views now carry the derates into their input checks and every pipe input asks for more
+hold. It added 4,221 cells in all (62,369 at the top level) and routed every net again, clean, in
+38 minutes. The final stage read -56.6 ps (-8,073 ps in all) from ``sec1_ready`` into
+``sec1_last``, with the tag merge's ``staged_valid`` into ``staged[11]`` at -56.0 ps next.
+
+The sign-off command was run once on it, without ``--record``, in the build's own folder, with the
+release's pipe sign-off run copied beside it for the levels check:
+
+.. code-block:: text
+
+   OPEN  slack        23 of 30 items passed
+           fail setup/func/SS: -0.05595 ns (at least 0), u_tag_merge.staged_valid_reg/QN to u_tag_merge.staged[11]_reg/D; 458 of 27560 endpoints miss, by 6.733 ns in all
+           fail hold/func/SS: -0.013658 ns (at least 0), frag_data[207] to u_dist.beat_data[207]_reg/D; 43 of 27512 endpoints miss
+           fail hold/func/FF: -0.035404 ns (at least 0), column_data[1295]_reg/QN to pipe[4].u_pipe/in_data[207]; 1210 of 27512 endpoints miss, by 10.66 ns in all
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 69 pins over; worst pipe[3].u_pipe/in_data[293] 0.4972 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/clk 0.064564 ns (at most 0.0476), u_dist.beat_first_reg/CLK at 0.7101, mean 0.6455; 411 of 1201 port registers over
+   FAIL  levels       cce_pipe: no run of its own has judged this GDS
+   FAIL  record       cell_area_um2 9730.3, power_mw 46.126, setup_slack_ns -0.05595 against top G's recorded figures
+   PASS  drc, lvs, equiv, ir (VDD 1.01%, VSS 1.04%), routing and the rest
+   SIGNOFF FAIL cce (not signed off): 24 passed; failed: clocks, levels, record; open: slack, electrical
+
+=====================================  ==================  ==================
+sign-off figure                        top G (release)     top H
+=====================================  ==================  ==================
+setup at SS                            -113.5 ps (493)     -56.0 ps (458)
+setup, total negative                  -11.76 ns           -6.73 ns
+hold at FF                             -20.2 ps (34)       -35.4 ps (1,210)
+transitions over 320 ps at SS          37 pins             69 pins
+port-register skew at SS               37.0 ps             64.6 ps
+static drop, VDD and VSS               1.21%, 1.25%        1.01%, 1.04%
+=====================================  ==================  ==================
+
+The levels and record failures belong to how this build was made, not to the design. Its pipe GDS
+is top G's, copied in, whose bytes differ from those of the release run's pipe that the copied
+sign-off run judged, so the levels check finds no pipe run for it and counts the pipes' power out
+(46.1 mW for the top level alone). The recorded figures are top G's.
+
+Setup halved, and the tag merge is still the worst group, now inside the strip: ``staged_valid``
+gates the room test, so each choice waits on the one before it across the strip. Hold, the
+transitions and the port-register skew came out worse. The pipes' inputs took most of the hold
+misses at FF (from ``column_data`` registers of the top into ``in_data``), which the pipe's views
+now judge with the derates carried in, and which the ECO's repair on the route stage's extraction
+did not close after every net was routed again. The port registers spread to 64.6 ps at SS, with
+the fragment input's registers about 65 ps past the port registers' mean: the ECO round delays
+early port-register leaves toward the mean of all registers, on estimated wires, and on the routed
+wires some landed late. These three come first in the next pass, together with the sector ready
+inputs and a tag choice that does not depend on the one before it.
