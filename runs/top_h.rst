@@ -128,11 +128,13 @@ sign-off run judged, so the levels check finds no pipe run for it and counts the
 
 Setup halved, and the tag merge is still the worst group, now inside the strip: ``staged_valid``
 gates the room test, so each choice waits on the one before it across the strip. Hold, the
-transitions and the port-register skew came out worse. The pipes' inputs took most of the hold
-misses at FF (from ``column_data`` registers of the top into ``in_data``), which the pipe's views
-now judge with the derates carried in, and which the ECO's repair on the route stage's extraction
-did not close after every net was routed again. The port registers spread to 64.6 ps at SS, with
-the fragment input's registers about 65 ps past the port registers' mean: the ECO round delays
-early port-register leaves toward the mean of all registers, on estimated wires, and on the routed
-wires some landed late. These three come first in the next pass, together with the sector ready
-inputs and a tag choice that does not depend on the one before it.
+transitions and the port-register skew came out worse. Of the 1,210 hold misses at FF, 545 are
+pipe inputs (from the top's ``column_data`` registers into ``in_data``), which the pipe's views now
+judge with the derates carried in, 365 are entries of the sector landing buffers that take the
+pipes' outputs, and 168 are the distributor's beat registers behind the fragment pins. The ECO
+round repaired hold on the route stage's extraction and then routed every net again, and the
+sign-off extraction still finds these. The port registers spread to 64.6 ps at SS, with
+``u_dist.beat_first_reg`` 64.6 ps past their mean and 411 of 1,201 over the limit. The ECO round
+delays early port-register leaves toward the mean of all registers on estimated wires, and on the
+routed wires the spread came out wider than on top G. These three come first in the next pass,
+together with the sector ready inputs and a tag choice that does not depend on the one before it.
