@@ -72,14 +72,14 @@
       "+test=workload",
       "+test=latency",
       "+test=allraw",
-      "+test=backpressure",
+      "+test=backpressure,ready_head,full_stall",
       "+test=ahb",
-      "+test=core_reset",
+      "+test=core_reset,merge_reset",
       "+test=fabric_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing_reset +seed=5",
       "+test=framing",
-      "+test=channels",
+      "+test=channels,tag_last_first",
       "+test=random +seed=1"
     ]
   },

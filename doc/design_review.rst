@@ -11,7 +11,9 @@ all-raw runs, and case 24 from the first global route of the top. Cases 25 to 30
 review of the first full pass and the sign-off runs on the frozen RTL, and cases 31 to 35 from the
 sign-off run and own checks of the routed trial top D and the signed-off pipe. Cases 36 and 37 came
 from the sign-off run of top F's routed database. The change of case 36 was reviewed as the plan
-was, which gave case 38, and case 39 came from top G's sign-off run.
+was, which gave case 38, and case 39 came from top G's sign-off run. Cases 40 and 41 came from top
+H's sign-off run. Cases 42 to 45 are the cases worked through the change of cases 40 and 41: none
+of them fails, and each row says what could go wrong in the new merge and why it does not.
 Every fix below is in the specification, and no requirement was eased.
 
 .. list-table::
@@ -341,3 +343,98 @@ Every fix below is in the specification, and no requirement was eased.
        still takes ``ready`` through a fan-out tree of 272 loads. Not yet laid out.
      - bench runs ``backpressure`` and ``random`` (tags), sign-off ``slack`` of the top after its next
        layout (``runs/top_g.rst``)
+   * - 40
+     - On top H after its ECO round, every worst sector path ran from ``sec0_ready`` or ``sec1_ready``
+       into the channel's 272 head registers, through a buffer tree and the head's load multiplexer,
+       in what the 475 ps input budget leaves of the cycle: -56.6 ps at ``sec1_last`` (-68.9 ps routed,
+       before the ECO's repair). Case 39's control pins in mid-channel took it from -85.4 ps, and
+       no further.
+     - serious
+     - The output buffer's entries stay where they are written: an entry loads only when a word is
+       taken into it, at a one-hot write select, never on ``ready``. A one-hot read select register
+       picks the head onto the port through one AND-OR level, and ``valid`` stays a register, so
+       ``ready`` reaches only the read select, the occupancy, the fill level and ``valid``. The read
+       select is kept once for each group of about 32 neighbouring pins (nine copies a channel),
+       and the channel choice reads the entries in place with their occupancy: with one read select
+       turning the second and third entries for it, top I's placement read -55.1 ps from the read
+       select into the choice and -49.0 ps from it to ``sec1_data[54]`` through 272 loads. The
+       fields of the sector and tag ports are now one gate from registers, not flops. The room test
+       and the latency are unchanged. An RTL change after freeze, with the sign-off report as its
+       reason.
+     - every bench run, ``ready_head``, ``full_stall``, the output buffer's assertions; sign-off
+       ``slack`` of the top after its next layout (``runs/top_h.rst``)
+   * - 41
+     - Top H's sign-off run missed setup by 56.0 ps at SS from ``u_tag_merge.staged_valid_reg`` into
+       ``staged[11]``. ``staged_valid`` gated the room test, so each choice waited on the one before,
+       through the eligibility, the round robin and the 16-bit multiplexer, across the strip in one
+       cycle, since the pipes' tag buffers stand under their columns. Before repair, a pipe's
+       ``last_count`` took the same path (-133.5 ps).
+     - serious
+     - The choice is made from registers alone and registered as a one-hot grant, whose register
+       drives the tag multiplexer's select, so the data path is the pipes' overflow words and the
+       grant register into one AND-OR into ``staged``. A pipe granted in a cycle is not eligible in the
+       next, in which its tag leaves and its count falls. Room comes from a registered count of tags
+       granted, staged or in the output buffer, which rises with each choice and falls with each
+       acceptance. A tag costs one more cycle, and the port takes three tags every four cycles, one
+       pipe's every second cycle, against six tags per 32 cycles needed.
+     - bench runs ``random``, ``backpressure``, ``workload``, ``tag_last_first``, the tag merge's
+       assertions; sign-off ``slack`` of the top after its next layout
+   * - 42
+     - ``ready`` falls in the cycle after an acceptance, in which the head has moved to the next entry.
+       If that entry could be written in that cycle, or a take and an acceptance in one cycle moved
+       the two selects out of step, the port would show a word changing under ``valid``, skip a word
+       or show one twice.
+     - none
+     - The port's fields depend on the entries and the read select alone, so ``ready`` cannot change
+       them within a cycle, and the read select moves only on an acceptance. The write select stands
+       ``level`` entries past the read select, and a word is taken only into a buffer that then holds
+       at most two (or three with its head accepted in that cycle), so the entry written never holds
+       a word. ``valid`` is a register, the level above zero, and falls only with the last word's
+       acceptance.
+     - bench run ``ready_head``; the output buffer's assertions (one-hot selects, the write select
+       ``level`` past the read select, no take into a full buffer); the scoreboard's check that an
+       offered sector or tag is held unchanged
+   * - 43
+     - Both channels hold three sectors with ``ready`` low, and the tag port three tags. With three
+       words held the write select equals the read select, so one more word taken would overwrite
+       the head on the port. The sector merge also reads the third entry to keep a pipe's new tile
+       on the channel where its previous last sector waits, and a wrong or missed entry would send
+       the new tile to the other channel.
+     - none
+     - A channel has room for a choice only while its level and the sector on its way come to at
+       most two, and the tag port only while its held count is at most two, both from registers,
+       so no word is taken into a full buffer (asserted in the buffer; the tag merge asserts that its
+       held count is the level, the staged tag and the grant). The merge reads all three entries
+       with their occupancy, which is set at a take and cleared at an acceptance and is asserted to
+       count the level, so no waiting last sector is missed whatever the order.
+     - bench runs ``full_stall``, ``backpressure``; the assertions
+   * - 44
+     - A tile's last sector is accepted on one channel in the same cycle as another pipe's first
+       sector on the other, and the tag merge makes a choice in that cycle. The accepted sector's
+       last flag and pipe number are read through the read select, and from another entry they would
+       raise the count of the wrong pipe. A choice that saw the acceptance in its own cycle, or a
+       count that fell only after its pipe could be chosen again, would let a tag leave before its
+       last sector or let two leave on one count.
+     - none
+     - The last flag and pipe number of an accepted sector come from the same AND-OR output as the
+       port, and a pipe's count rises only with its own registered pulse. The choice reads the
+       counts as registers: a last sector accepted in cycle ``a`` is in the count from ``a + 2``, so
+       its tag is offered in ``a + 5`` at the earliest. A pipe chosen in cycle ``t`` is not eligible in
+       ``t + 1`` and its count falls once, at the end of ``t + 1`` (asserted: the grant finds the count
+       above zero and the tag in the overflow register). The other pipe's new tile reads the waiting
+       last sectors from the start of the cycle, the one accepted in it included.
+     - bench runs ``tag_last_first``, ``channels``, ``random``; the scoreboard's check that a tag is
+       offered only after its last sector's acceptance
+   * - 45
+     - A core reset while sectors and tags stand in every stage: in the output buffers, on their way,
+       granted or staged. The entries are not reset. Had the selects, the level or ``valid`` come out
+       of reset apart, ``valid`` could rise on a stale entry or a word be written over the head. Had
+       the grant, ``staged_valid`` and the held count come out apart, the tag merge could offer a tag
+       from before the reset, or count lost tags as held and stall, or overflow its output buffer.
+     - none
+     - Every control register of both merges (``level``, ``valid``, both selects at entry 0, ``grant``,
+       ``staged_valid``, ``held``, the tag buffers' flags and counts, the channel choices) is reset
+       by the unit's own reset copy, all loaded in the same cycle, and the pipes drop their tiles.
+       Only words that are read while their valid flag is low are not reset. After the reset both
+       kinds of buffer are empty with equal selects, which the assertions check from then on.
+     - bench runs ``merge_reset``, ``core_reset``, ``both_resets``; the assertions

@@ -126,8 +126,10 @@ registers themselves lie within 37.0 ps of their own mean at SS in top G's sign-
 Port budgets
 ------------
 
-Every port of the block is a flop, and the block keeps the following share of each cycle at the slow
-corner, counted from its mean register arrival. The minimum delay of every port is 0, so the block
+The fields of the sector and tag outputs are one AND-OR gate from the output buffer's entry and
+read-select registers, and the ready inputs pass a few gates into the read select and fill level.
+Every other port is a flop. The block keeps the following share of each cycle at the slow corner, counted from its mean
+register arrival. The minimum delay of every port is 0, so the block
 meets hold against any outside path of zero delay or more, apart from the clock skew of the last
 section.
 

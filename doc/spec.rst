@@ -130,7 +130,10 @@ Top-level ports
 ---------------
 
 All ports of the core interfaces are on ``clk``, and the AHB ports are on ``hclk``.
-Every output is driven by a flop.
+Every output is driven by a flop, except the fields of the sector channels and the tag port
+(``sec*_id``, ``sec*_index``, ``sec*_last``, ``sec*_data`` and ``tag_data``). Each bit of those is
+one AND-OR gate over the three entry registers of the port's output buffer and the buffer's one-hot
+read select register (see "Output buffer" below). ``sec*_valid`` and ``tag_valid`` are flops.
 
 =====================  =====  ======  ================================================================
 port                   dir    width   meaning
@@ -356,19 +359,95 @@ the order between pipes is free within the rules above.
 A tile's sectors therefore leave in index order on one channel, and sectors of different tiles may
 interleave on a channel.
 
-Each pipe's tags enter a two-entry buffer at the top, and each entry that leaves returns
-``tag_ack``.
+Output buffer (``cce_output_buffer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sector channel and the tag port has a three-entry output buffer at its pins
+(``u_merge.u_channel0``, ``u_merge.u_channel1`` and ``u_tag_merge.u_output``).
+An entry stays where it is written.
+A word taken is written into the entry at the write select, and an entry register loads only then,
+never on ``ready``.
+The read select picks the head entry onto the port through one AND-OR level, the port's fields being
+the OR over the entries ``i`` of ``read_select[i]`` AND ``entry[i]``.
+``valid`` is a register of its own, high exactly when the fill level is above zero.
+A take moves the write select to the next entry, and an acceptance at the port moves the read
+select, both in the order 0, 1, 2, 0.
+The read select is kept once for each group of neighbouring port bits, nine copies at a sector
+channel (each bit of the byte across the 32 bytes of data, which the byte-interleaved pin order puts
+side by side, and the header fields) and one at the tag port, and every copy moves alike. So within
+the buffer ``ready`` reaches only the read select copies, the occupancy, the fill level and
+``valid``, and no data register. Outside it, ``sec*_ready`` reaches only the merge's registered
+last-sector pulses and event flags, and ``tag_ready`` the tag merge's held count and event flags.
+
+=================  ===============  ======================================================================
+register           width            contents
+=================  ===============  ======================================================================
+``entry``          3 x 272 (sector  the stored words: ID, index, last flag, data and the pipe number of a
+                   channel), 3 x    sector, or a tag; not reset
+                   16 (tag port)
+``write_select``   3, one-hot       the entry that the next word taken goes into; entry 0 after reset
+``read_select``    3, one-hot,      the head entry, shown on the port; entry 0 after reset
+                   9 copies at a
+                   sector channel
+``occupied``       3                the entries that hold a word
+``level``          2                words held, 0 to 3
+``valid``          1                the port's valid, ``level`` above zero
+=================  ===============  ======================================================================
+
+The write select always stands ``level`` entries past the read select in that order, and a word is
+taken only into a buffer that holds at most two words, or three of which the head is accepted in
+the same cycle. So the entry on the port is never written while ``valid`` is high, and it changes
+only at the edge after its acceptance.
+A word taken into an empty buffer is offered in the next cycle.
+The buffer also gives its three entries and their occupancy as they stand, from which the sector
+merge finds a pipe's last sectors waiting in the buffer in any order, without the read select.
+What the port shows while ``valid`` is low is a don't-care.
+
+Tag merge (``cce_tag_merge``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe's tags enter a two-entry buffer at the top (a landing and an overflow register), and
+each entry that leaves returns ``tag_ack``.
 The top counts, for each pipe, the last sectors of that pipe's tiles accepted at the pins (a
 5-bit count, since at most 18 of a pipe's tiles can be between its sector buffer and its tag).
-A pipe's oldest tag may go to the tag channel only while that count is above zero, and the count
-falls by one when it goes.
+An acceptance in cycle ``a`` reaches the tag merge as a registered pulse in cycle ``a + 1`` and
+is in the count from cycle ``a + 2``.
+A pipe's oldest tag may be chosen only while that count is above zero, and the count falls by one
+when the tag leaves the pipe's buffer, at the end of the cycle after its choice.
 Because a pipe's tiles can change channel only after the previous tile's last sector is accepted,
 the last sectors of one pipe are accepted in tile order, so each tag follows its own last sector.
-The tag channel takes tags from the pipes by round robin, one a cycle.
-The chosen tag is registered once and joins a three-entry output buffer at the pins at the end of
-the next cycle, so a tag chosen in cycle ``t`` can be offered in cycle ``t + 2`` at the earliest.
-A tag may be chosen while the output buffer holds at most two entries, counting the tag chosen in
-the previous cycle, so ``tag_ready`` never reaches the choice.
+A last sector accepted in the cycle of a choice is not yet in the count that the choice reads.
+
+The tag channel chooses among the pipes by round robin, at most one tag a cycle, from registers
+alone, so that no term of a choice reaches the next choice in the same cycle:
+
+* a pipe is eligible when its buffer holds a tag, its count is above zero, and it was not chosen
+  in the cycle before (its tag leaves and its count falls only at the end of this cycle);
+* a tag may be chosen while at most two tags are held (granted, staged or in the output buffer).
+
+The choice is registered as a one-hot grant. In the next cycle the grant register selects the
+pipe's tag through one AND-OR level into ``staged``, and the tag leaves the pipe's buffer. A tag is
+in the pipe's overflow register by then, since a tag in the landing register moves there at the
+end of the cycle of its choice. In the cycle after, the staged tag joins the output buffer, so a
+tag chosen in cycle ``t`` can be offered in cycle ``t + 3`` at the earliest, and a tag whose last
+sector is accepted in cycle ``a`` can be offered in cycle ``a + 5`` at the earliest.
+The held count rises at the end of the cycle of each choice and falls at the end of each cycle in
+which a tag is accepted at the port, so it already includes every granted tag, and ``tag_ready``
+never reaches the choice. A tag chosen in cycle ``t`` enters the output buffer at the end of cycle
+``t + 2``, which then holds at most two other tags.
+With ``tag_ready`` high the port takes three tags every four cycles, and one pipe's tags leave at
+most every second cycle, against at most ``PIPES`` tags in 32 cycles.
+
+====================  ==============  ===================================================================
+register              width           contents
+====================  ==============  ===================================================================
+``last_count``        5, each pipe    accepted last sectors of the pipe whose tags have not left its buffer
+``mask``              8               round robin: the pipes after the last one chosen come first
+``grant``             8, one-hot      the pipe chosen in the cycle before, whose tag leaves in this cycle
+``staged``            16              the tag that left a pipe's buffer in the cycle before; not reset
+``staged_valid``      1               ``staged`` holds a tag, which joins the output buffer in this cycle
+``held``              2               tags granted, staged or in the output buffer, 0 to 3
+====================  ==============  ===================================================================
 
 Status registers (``cce_regs``)
 -------------------------------

@@ -119,10 +119,10 @@ module cce_merge #(
   logic [ENTRY_BITS-1:0] channel0_head;
   logic [ENTRY_BITS-1:0] channel1_head;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [ENTRY_BITS-1:0] channel0_second;
-  logic [ENTRY_BITS-1:0] channel1_second;
-  logic [ENTRY_BITS-1:0] channel0_third;
-  logic [ENTRY_BITS-1:0] channel1_third;
+  logic [2:0] channel0_occupied;
+  logic [2:0] channel1_occupied;
+  logic [2:0][ENTRY_BITS-1:0] channel0_stored;
+  logic [2:0][ENTRY_BITS-1:0] channel1_stored;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // A channel has room for a sector chosen now if its buffer will hold at most two entries in
@@ -134,8 +134,8 @@ module cce_merge #(
   assign room1 = 3'(channel1_level) + 3'(take1) <= 3'd2;
 
   // Last sectors waiting for each channel, by pipe: in its output buffer or on their way there.
-  // The buffer contents at the start of the cycle are used, so a last sector accepted in this
-  // cycle still counts. That keeps the ready inputs out of the choice.
+  // The buffer's entries are read in place, in any order, so neither the read select nor the
+  // ready inputs reach the choice, and a last sector accepted in this cycle still counts.
   logic [7:0] waiting0;
   logic [7:0] waiting1;
 
@@ -145,14 +145,14 @@ module cce_merge #(
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      waiting0[p] = holds_last(take0, moving0_entry[256], moving0_entry[SECTOR_BITS +: 3], 3'(p))
-                 || holds_last(channel0_level >= 2'd1, channel0_head[256], channel0_head[SECTOR_BITS +: 3], 3'(p))
-                 || holds_last(channel0_level >= 2'd2, channel0_second[256], channel0_second[SECTOR_BITS +: 3], 3'(p))
-                 || holds_last(channel0_level == 2'd3, channel0_third[256], channel0_third[SECTOR_BITS +: 3], 3'(p));
-      waiting1[p] = holds_last(take1, moving1_entry[256], moving1_entry[SECTOR_BITS +: 3], 3'(p))
-                 || holds_last(channel1_level >= 2'd1, channel1_head[256], channel1_head[SECTOR_BITS +: 3], 3'(p))
-                 || holds_last(channel1_level >= 2'd2, channel1_second[256], channel1_second[SECTOR_BITS +: 3], 3'(p))
-                 || holds_last(channel1_level == 2'd3, channel1_third[256], channel1_third[SECTOR_BITS +: 3], 3'(p));
+      waiting0[p] = holds_last(take0, moving0_entry[256], moving0_entry[SECTOR_BITS +: 3], 3'(p));
+      waiting1[p] = holds_last(take1, moving1_entry[256], moving1_entry[SECTOR_BITS +: 3], 3'(p));
+      for (int i = 0; i < 3; i++) begin
+        waiting0[p] = waiting0[p]
+                   || holds_last(channel0_occupied[i], channel0_stored[i][256], channel0_stored[i][SECTOR_BITS +: 3], 3'(p));
+        waiting1[p] = waiting1[p]
+                   || holds_last(channel1_occupied[i], channel1_stored[i][256], channel1_stored[i][SECTOR_BITS +: 3], 3'(p));
+      end
     end
   end
 
@@ -337,33 +337,37 @@ module cce_merge #(
 
   // Output buffers
   cce_output_buffer #(
-    .WIDTH(ENTRY_BITS)
+    .WIDTH     (ENTRY_BITS),
+    .GROUPS    (9),
+    .DATA_WIDTH(256)
   ) u_channel0 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .take   (take0),
-    .in_data(channel0_in),
-    .level  (channel0_level),
-    .second (channel0_second),
-    .third  (channel0_third),
-    .valid  (sec0_valid),
-    .ready  (sec0_ready),
-    .data   (channel0_head)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .take    (take0),
+    .in_data (channel0_in),
+    .level   (channel0_level),
+    .occupied(channel0_occupied),
+    .stored  (channel0_stored),
+    .valid   (sec0_valid),
+    .ready   (sec0_ready),
+    .data    (channel0_head)
   );
 
   cce_output_buffer #(
-    .WIDTH(ENTRY_BITS)
+    .WIDTH     (ENTRY_BITS),
+    .GROUPS    (9),
+    .DATA_WIDTH(256)
   ) u_channel1 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .take   (take1),
-    .in_data(channel1_in),
-    .level  (channel1_level),
-    .second (channel1_second),
-    .third  (channel1_third),
-    .valid  (sec1_valid),
-    .ready  (sec1_ready),
-    .data   (channel1_head)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .take    (take1),
+    .in_data (channel1_in),
+    .level   (channel1_level),
+    .occupied(channel1_occupied),
+    .stored  (channel1_stored),
+    .valid   (sec1_valid),
+    .ready   (sec1_ready),
+    .data    (channel1_head)
   );
 
   assign sec0_id = channel0_head[261 +: 8];

@@ -170,6 +170,7 @@ module cce_tb;
 
   // Run state
   string   test_name = "";
+  string   test_list [$];
   bit      sender_done = 0;
   bit      sender_stop = 0;
   int      sender_sent = 0;
@@ -301,8 +302,17 @@ module cce_tb;
   endfunction
 
   // Output ready control
+  // A test may also set ready_force to drive a ready cycle by cycle: 0 low, 1 high,
+  // 2 toggling every cycle, -1 back to the percentage.
   int     ready_percent [3] = '{100, 100, 100};
   longint low_until [3] = '{0, 0, 0};
+  int     ready_force [3] = '{-1, -1, -1};
+
+  function automatic logic next_ready(int channel, logic current);
+    if (ready_force[channel] == 2) return !current;
+    if (ready_force[channel] >= 0) return ready_force[channel] != 0;
+    return (cycle < low_until[channel]) ? 1'b0 : chance(ready_percent[channel]);
+  endfunction
 
   // ---------------------------------------------------------------------
   // Counter model
@@ -444,9 +454,9 @@ module cce_tb;
     end
 
     // Ready
-    sec0_ready <= (cycle < low_until[0]) ? 1'b0 : chance(ready_percent[0]);
-    sec1_ready <= (cycle < low_until[1]) ? 1'b0 : chance(ready_percent[1]);
-    tag_ready  <= (cycle < low_until[2]) ? 1'b0 : chance(ready_percent[2]);
+    sec0_ready <= next_ready(0, sec0_ready);
+    sec1_ready <= next_ready(1, sec1_ready);
+    tag_ready  <= next_ready(2, tag_ready);
   end
 
   // Everything inside the core is lost at a core reset.
@@ -578,6 +588,7 @@ module cce_tb;
       ready_percent[0] = sec0_percent;
       ready_percent[1] = sec1_percent;
       ready_percent[2] = tag_percent;
+      ready_force = '{-1, -1, -1};
     endfunction
 
     // Counter model
@@ -994,27 +1005,51 @@ module cce_tb;
         if (int'(class_mem[class_tiles[c][i]]) != c) fail($sformatf("bench: case tile %0d listed in class %0d", class_tiles[c][i], c));
     end
 
-    steps::power_up();
-    case (test_name)
-      "workload":       steps::test_workload();
-      "latency":        steps::test_latency();
-      "allraw":         steps::test_allraw();
-      "backpressure":   steps::test_backpressure();
-      "ahb":            steps::test_ahb();
-      "core_reset":     steps::test_core_reset();
-      "fabric_reset":   steps::test_fabric_reset();
-      "both_resets":    steps::test_both_resets();
-      "crossing_reset": steps::test_crossing_reset();
-      "framing":        steps::test_framing();
-      "channels":       steps::test_channels();
-      "random":         steps::test_random();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which then follow
+    // each other in one simulation with the closing checks after each.
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
 
-    // Closing checks
-    steps::set_ready(100, 100, 100);
-    steps::quiesce();
-    steps::check_registers();
+    steps::power_up();
+    foreach (test_list[t]) begin
+      longint  start_cycle;
+      realtime start_time;
+      start_cycle = cycle;
+      start_time  = $realtime;
+      case (test_list[t])
+        "workload":       steps::test_workload();
+        "latency":        steps::test_latency();
+        "allraw":         steps::test_allraw();
+        "backpressure":   steps::test_backpressure();
+        "ahb":            steps::test_ahb();
+        "core_reset":     steps::test_core_reset();
+        "fabric_reset":   steps::test_fabric_reset();
+        "both_resets":    steps::test_both_resets();
+        "crossing_reset": steps::test_crossing_reset();
+        "framing":        steps::test_framing();
+        "channels":       steps::test_channels();
+        "random":         steps::test_random();
+        "ready_head":     steps::test_ready_head();
+        "full_stall":     steps::test_full_stall();
+        "tag_last_first": steps::test_tag_last_first();
+        "merge_reset":    steps::test_merge_reset();
+        default:          fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+
+      // Closing checks
+      steps::set_ready(100, 100, 100);
+      steps::quiesce();
+      steps::check_registers();
+      $display("test %s: %0d cycles, %0.1f ns", test_list[t], cycle - start_cycle, $realtime - start_time);
+    end
     $display("tiles delivered %0d, sectors %0d, cycles %0d", u_sb.tiles_done, u_sb.sectors_done, cycle);
     $display("BENCH PASS");
     $finish;

@@ -1039,3 +1039,664 @@ static task test_random();
   join
   set_ready(100, 100, 100);
 endtask
+
+// ---------------------------------------------------------------------
+// Output ports seen cycle by cycle
+// ---------------------------------------------------------------------
+static function bit port_valid(int channel);
+  case (channel)
+    0:       return sec0_valid;
+    1:       return sec1_valid;
+    default: return tag_valid;
+  endcase
+endfunction
+
+static function bit port_ready(int channel);
+  case (channel)
+    0:       return sec0_ready;
+    1:       return sec1_ready;
+    default: return tag_ready;
+  endcase
+endfunction
+
+static function string port_name(int channel);
+  case (channel)
+    0:       return "sec0";
+    1:       return "sec1";
+    default: return "tag";
+  endcase
+endfunction
+
+static function int tags_waiting();
+  int count;
+  count = 0;
+  for (int p = 0; p < 8; p++) count += u_sb.tag_queue[p].size();
+  return count;
+endfunction
+
+static task start_sender(int raw_percent);
+  sender_stop = 0;
+  sender_done = 0;
+  fork
+    begin
+      while (!sender_stop) send_tile(chance(raw_percent) ? pick(raw_tiles) : pick_any());
+      sender_done = 1;
+    end
+  join_none
+endtask
+
+static task stop_sender();
+  sender_stop = 1;
+  while (!sender_done) @(posedge clk);
+endtask
+
+// ---------------------------------------------------------------------
+// Ready against a changing head
+// ---------------------------------------------------------------------
+// ready_head: ready at all three output ports falls in the cycle in which a new head shows, toggles, and holds off
+//
+// Each port steps through four patterns, from its own random start, for 60 to
+// 160 cycles each, and decides its ready at the falling edge from what it shows:
+//   0  ready falls for 1 to 6 cycles after each transfer
+//   1  ready toggles every cycle
+//   2  ready low for 5 to 20 cycles, then high for 1 to 4
+//   3  ready high
+// The scoreboard checks the hold rule in every cycle. The counts below make
+// sure the patterns met the cases they are for: a transfer followed at once by
+// a new head with ready low, and a head waiting 8 cycles or more, by which time
+// the port's output buffer has filled behind it if there was anything to fill it.
+static task test_ready_head();
+  int     pattern [3];
+  int     left [3];
+  bit     taken [3];
+  int     low_run [3];
+  int     head_drops [3];
+  int     long_holds [3];
+  int     toggles [3];
+  int     first_pattern [3];
+  int     phase;
+  int     phase_left;
+  bit     sending;
+  longint start;
+
+  quiesce();
+  for (int c = 0; c < 3; c++) begin
+    pattern[c]    = 3;
+    left[c]       = 0;
+    taken[c]      = 0;
+    low_run[c]    = 0;
+    head_drops[c] = 0;
+    long_holds[c] = 0;
+    toggles[c]    = 0;
+    first_pattern[c] = random_range(0, 3);
+  end
+  ready_force = '{1, 1, 1};
+
+  sending = 1;
+  fork
+    begin
+      for (int i = 0; i < 240; i++) send_tile(chance(30) ? pick(raw_tiles) : pick_any());
+      sending = 0;
+    end
+  join_none
+
+  phase = 0;
+  phase_left = 0;
+  start = cycle;
+  while (sending || beat_queue.size() > 0 || have_current || u_sb.outstanding() > 0) begin
+    @(negedge clk);
+    if (cycle - start > 30000)
+      fail($sformatf("ready_head: tiles not delivered after 30000 cycles; outstanding:%s", u_sb.summary()));
+    if (phase_left == 0) begin
+      phase_left = random_range(60, 160);
+      for (int c = 0; c < 3; c++) begin
+        pattern[c] = (first_pattern[c] + phase) % 4;
+        left[c]    = 0;
+      end
+      phase++;
+    end
+    phase_left--;
+
+    for (int c = 0; c < 3; c++) begin
+      bit valid;
+      bit ready;
+      bit next;
+      valid = port_valid(c);
+      ready = port_ready(c);
+      if (taken[c] && valid && !ready) head_drops[c]++;
+      low_run[c] = (valid && !ready) ? low_run[c] + 1 : 0;
+      if (low_run[c] == 8) long_holds[c]++;
+      taken[c] = valid && ready;
+
+      case (pattern[c])
+        0: begin
+          if (left[c] > 0) begin
+            next = 0;
+            left[c]--;
+          end else if (valid && ready) begin
+            next = 0;
+            left[c] = random_range(0, 5);
+          end else begin
+            next = 1;
+          end
+        end
+        1: next = !ready;
+        2: begin
+          if (left[c] > 0) begin
+            next = ready;
+            left[c]--;
+          end else begin
+            next = !ready;
+            left[c] = next ? random_range(0, 3) : random_range(4, 19);
+          end
+        end
+        default: next = 1;
+      endcase
+      if (next != ready) toggles[c]++;
+      ready_force[c] = int'(next);
+    end
+  end
+  set_ready(100, 100, 100);
+
+  for (int c = 0; c < 3; c++) begin
+    $display("ready_head %s: %0d new heads with ready low, %0d holds of 8 cycles or more, %0d ready changes",
+             port_name(c), head_drops[c], long_holds[c], toggles[c]);
+    if (head_drops[c] < 20)
+      fail($sformatf("ready_head: ready fell as a new head showed on %s only %0d times", port_name(c), head_drops[c]));
+    if (long_holds[c] < 5)
+      fail($sformatf("ready_head: a head waited 8 cycles on %s only %0d times", port_name(c), long_holds[c]));
+  end
+endtask
+
+// ---------------------------------------------------------------------
+// Every output held
+// ---------------------------------------------------------------------
+// full_stall: both sector channels and the tag port held until the input stalls on credits, then freed in six orders
+static task wait_input_stall(string when);
+  longint start;
+  start = cycle;
+  boundary_stall = 0;
+  while (!boundary_stall) begin
+    @(posedge clk);
+    if (cycle - start > 5000) fail($sformatf("input never stalled %s", when));
+  end
+  if (boundary_stall_outstanding < 16)
+    fail($sformatf("input stalled %s at pipe %0d holding %0d tiles, it has 16 credits", when,
+                   boundary_stall_pipe, boundary_stall_outstanding));
+endtask
+
+// The input must take no more tiles once the pipes are full, since nothing
+// leaves the block to free a slot.
+static task wait_input_settled(int cycles, string when);
+  longint start;
+  int     run;
+  start = cycle;
+  run = 0;
+  while (run < cycles) begin
+    @(negedge clk);
+    run = (frag_valid && !frag_ready) ? run + 1 : 0;
+    if (cycle - start > 4000) fail($sformatf("input kept taking tiles %s", when));
+  end
+endtask
+
+static task wait_input_resumes(string when);
+  longint start;
+  start = cycle;
+  while (!(frag_valid && frag_ready)) begin
+    @(negedge clk);
+    if (cycle - start > 1000) fail($sformatf("input still stalled 1000 cycles %s", when));
+  end
+endtask
+
+static task full_stall_round(int order);
+  int          release_order [3];
+  logic [31:0] value;
+
+  quiesce();
+  set_ready(100, 100, 100);
+  ready_force = '{0, 0, 0};
+  start_sender(50);
+  wait_input_stall("with both sector channels and the tag port held");
+  wait_input_settled(200, "with every output held");
+  $display("full_stall order %0d: input stalled at pipe %0d holding %0d tiles, %0d tiles inside once settled",
+           order, boundary_stall_pipe, boundary_stall_outstanding, u_sb.outstanding());
+  @(negedge clk);
+  if (!sec0_valid || !sec1_valid)
+    fail($sformatf("every output held: sec0_valid %0d, sec1_valid %0d, both channels should hold sectors",
+                   sec0_valid, sec1_valid));
+  read_ok(REG_INPUT_STALLS, value);
+  read_ok(REG_OUTPUT_STALLS, value);
+  read_ok(REG_STATUS, value);
+
+  // Release
+  case (order)
+    0:       release_order = '{0, 1, 2};
+    1:       release_order = '{1, 0, 2};
+    2:       release_order = '{2, 0, 1};
+    3:       release_order = '{2, 1, 0};
+    default: release_order = '{0, 1, 2};
+  endcase
+  if (order == 4) begin
+    ready_force = '{-1, -1, -1};
+  end else begin
+    for (int k = 0; k < 3; k++) begin
+      ready_force[release_order[k]] = (order == 5 && release_order[k] != 2) ? 2 : -1;
+      if (k < 2) repeat (random_range(40, 200)) @(posedge clk);
+    end
+  end
+  wait_input_resumes($sformatf("after the outputs were freed in order %0d", order));
+
+  repeat (random_range(50, 150)) @(posedge clk);
+  stop_sender();
+  drain();
+endtask
+
+// With only the tag port held, tiles leave as sectors until the pipes run out
+// of tag credits and buffer entries, and then the input stalls the same way.
+static task tag_stall_round();
+  quiesce();
+  set_ready(100, 100, 100);
+  ready_force[2] = 0;
+  start_sender(50);
+  wait_input_stall("with the tag port held");
+  wait_input_settled(200, "with the tag port held");
+  @(negedge clk);
+  if (!tag_valid) fail("tag port held until the input stalled, but no tag is offered");
+  ready_force[2] = -1;
+  wait_input_resumes("after the tag port was freed");
+  repeat (100) @(posedge clk);
+  stop_sender();
+  drain();
+endtask
+
+static task test_full_stall();
+  for (int order = 0; order < 6; order++) full_stall_round(order);
+  tag_stall_round();
+endtask
+
+// ---------------------------------------------------------------------
+// Last and first sectors in one cycle
+// ---------------------------------------------------------------------
+// tag_last_first: one tile's last sector and another's first taken in the same cycle, on opposite channels or both last
+//
+// Both sector channels are held, and each is let through one sector at a time
+// until the heads form the wanted pair, which is then taken in one cycle:
+//   0  a last sector on channel 0 and a first sector of another pipe on channel 1
+//   1  the same with the channels swapped
+//   2  last sectors on both channels, so two tags become eligible together
+// When the pipe of the last sector has its next tile in the block, that tile
+// must follow on the same channel or wait until two cycles after the transfer
+// (the scoreboard checks this), and its tag must follow the first tag.
+// The tag port runs high, toggling and held in turn. While it stays high, a
+// tag whose last sector was taken with no other tag waiting must be offered
+// within 64 cycles. The tag channel takes one tag a cycle by round robin, so
+// only one tag of each other pipe can get ahead of it. Behind older tags of
+// its own pipe a tag may wait far longer, and then it is not timed.
+static task test_tag_last_first();
+  int     multi [$];
+  int     events [5];
+  int     want;
+  int     want_age;
+  int     stuck;
+  int     tag_mode;
+  int     tag_left;
+  longint tag_high_since;
+  bit     fired;
+  int     follow_id;
+  int     follow_channel;
+  bit     timed [256];
+  longint start;
+
+  foreach (class_tiles[5][i]) if (sectors_of(class_tiles[5][i]) >= 2) multi.push_back(class_tiles[5][i]);
+  for (int i = 0; i < 5; i++) events[i] = 0;
+  for (int i = 0; i < 256; i++) timed[i] = 0;
+
+  quiesce();
+  set_ready(100, 100, 100);
+  ready_force = '{0, 0, 1};
+  sender_stop = 0;
+  sender_done = 0;
+  fork
+    begin
+      while (!sender_stop) send_tile(chance(50) ? pick(small_tiles) : chance(80) ? pick(multi) : pick(raw_tiles));
+      sender_done = 1;
+    end
+  join_none
+
+  fired = 0;
+  want = 0;
+  want_age = 0;
+  stuck = 0;
+  tag_mode = 0;
+  tag_left = 200;
+  tag_high_since = cycle;
+  follow_id = -1;
+  follow_channel = 0;
+  start = cycle;
+  while (!(events[0] >= 40 && events[1] >= 40 && events[2] >= 40 && events[3] >= 40 && events[4] >= 10)) begin
+    bit         valid [2];
+    bit         last [2];
+    logic [3:0] index [2];
+    int         id [2];
+    int         pipe [2];
+    bit         go [2];
+    bit         match;
+    int         a;
+    int         b;
+
+    @(negedge clk);
+    if (cycle - start > 60000)
+      fail($sformatf("tag_last_first: pairs taken after 60000 cycles: %0d, %0d, %0d, %0d with a next tile waiting, %0d followed",
+                     events[0], events[1], events[2], events[3], events[4]));
+
+    // Tag port
+    tag_left--;
+    if (tag_left == 0) begin
+      tag_mode = (tag_mode + 1) % 3;
+      tag_left = tag_mode == 2 ? 120 : 200;
+      ready_force[2] = tag_mode == 0 ? 1 : tag_mode == 1 ? 2 : 0;
+      if (tag_mode == 0) tag_high_since = cycle + 1;
+    end
+    begin
+      int fresh;
+      fresh = 0;
+      for (int p = 0; p < pipes; p++)
+        foreach (u_sb.tag_queue[p][i]) if (u_sb.tag_queue[p][i].last_cycle == cycle) fresh++;
+      for (int p = 0; p < pipes; p++)
+        foreach (u_sb.tag_queue[p][i])
+          if (u_sb.tag_queue[p][i].last_cycle == cycle) timed[u_sb.tag_queue[p][i].id] = tags_waiting() == fresh;
+    end
+    if (tag_mode == 0) begin
+      for (int p = 0; p < pipes; p++) begin
+        if (u_sb.tag_queue[p].size() > 0 && timed[u_sb.tag_queue[p][0].id] &&
+            u_sb.tag_queue[p][0].last_cycle >= tag_high_since && cycle - u_sb.tag_queue[p][0].last_cycle > 64)
+          fail($sformatf("tag of ID %0d (pipe %0d) not offered %0d cycles after its last sector was taken, with tag_ready high",
+                         u_sb.tag_queue[p][0].id, p, cycle - u_sb.tag_queue[p][0].last_cycle));
+      end
+    end
+
+    // Heads
+    valid[0] = sec0_valid; last[0] = sec0_last; index[0] = sec0_index; id[0] = int'(sec0_id);
+    valid[1] = sec1_valid; last[1] = sec1_last; index[1] = sec1_index; id[1] = int'(sec1_id);
+    for (int c = 0; c < 2; c++) pipe[c] = valid[c] ? u_sb.find_head(id[c]) : -1;
+
+    if (follow_id >= 0) begin
+      for (int c = 0; c < 2; c++) begin
+        if (valid[c] && id[c] == follow_id) begin
+          if (c == follow_channel) events[4]++;
+          follow_id = -1;
+        end
+      end
+    end
+
+    if (fired) begin
+      ready_force[0] = 0;
+      ready_force[1] = 0;
+      fired = 0;
+      continue;
+    end
+
+    want_age++;
+    if (want_age > 400) begin
+      want = (want + 1) % 3;
+      want_age = 0;
+    end
+    a = want == 1 ? 1 : 0;
+    b = 1 - a;
+    if (want < 2) match = valid[a] && last[a] && valid[b] && index[b] == 0 && pipe[a] != pipe[b];
+    else match = valid[0] && last[0] && valid[1] && last[1];
+
+    if (match) begin
+      ready_force[0] = 1;
+      ready_force[1] = 1;
+      fired = 1;
+      events[want]++;
+      if (want < 2 && u_sb.pipe_queue[pipe[a]].size() >= 2) begin
+        events[3]++;
+        follow_id = u_sb.pipe_queue[pipe[a]][1].id;
+        follow_channel = a;
+      end
+      want = (want + 1) % 3;
+      want_age = 0;
+      stuck = 0;
+    end else begin
+      // Let one sector through on each channel whose head is not yet the one wanted
+      if (want < 2) begin
+        go[a] = valid[a] && !last[a];
+        go[b] = valid[b] && !(index[b] == 0 && pipe[b] != pipe[a]);
+      end else begin
+        go[0] = valid[0] && !last[0];
+        go[1] = valid[1] && !last[1];
+      end
+      if (go[0] || go[1]) begin
+        stuck = 0;
+      end else begin
+        stuck++;
+        if (stuck > 12) begin
+          go[0] = valid[0];
+          go[1] = valid[1];
+          stuck = 0;
+        end
+      end
+      ready_force[0] = int'(go[0]);
+      ready_force[1] = int'(go[1]);
+      fired = go[0] || go[1];
+    end
+  end
+
+  $display("tag_last_first: %0d last on sec0 with first on sec1, %0d swapped, %0d last on both, %0d with the pipe's next tile waiting, %0d of those followed on the same channel",
+           events[0], events[1], events[2], events[3], events[4]);
+  ready_force = '{-1, -1, -1};
+  stop_sender();
+  drain();
+endtask
+
+// ---------------------------------------------------------------------
+// Resets with the merge busy
+// ---------------------------------------------------------------------
+// merge_reset: core, fabric and both resets at their minimum lengths with sectors and tags held at the ports or moving
+//
+// Rounds:
+//   0  core reset with every output held, ready high after it
+//   1  core reset with every output held and ready toggling just before, toggling after
+//   2  core reset in mid-tile with every ready toggling
+//   3  fabric reset alone with traffic moving, twice
+//   4  both resets with every output held, the input then left empty
+//   5  both resets with every ready toggling
+static function void withdraw_beats();
+  if (have_current && current_beat.tile >= 0) u_sb.lose_id(current_beat.id);
+  foreach (beat_queue[i]) if (beat_queue[i].tile >= 0) u_sb.lose_id(beat_queue[i].id);
+  beat_queue.delete();
+  have_current = 0;
+endfunction
+
+static task hold_outputs();
+  longint start;
+  start = cycle;
+  ready_force = '{1, 1, 0};
+  while (tags_waiting() < 6) begin
+    @(negedge clk);
+    if (cycle - start > 3000) fail("merge_reset: tags did not gather at the held tag port");
+  end
+  ready_force = '{0, 0, 0};
+  while (!(sec0_valid && sec1_valid && tag_valid)) begin
+    @(negedge clk);
+    if (cycle - start > 6000)
+      fail($sformatf("merge_reset: outputs held but sec0_valid %0d sec1_valid %0d tag_valid %0d", sec0_valid, sec1_valid, tag_valid));
+  end
+  repeat (40) @(negedge clk);
+endtask
+
+// Core reset of the minimum length, starting at a random point of a cycle.
+// Outputs are checked against the interface's reset window at every falling
+// edge, counted in rising edges since rst_n moved: low from the fourth edge
+// after the fall until the third edge after the rise, and frag_ready high after
+// the fourth. A beat offered then must be taken in that first cycle.
+static task watched_core_reset(int after_force, bit need_beat, bit withdraw);
+  realtime start;
+  bit      offered_first;
+  longint  accept_cycle;
+
+  start = off_edge($realtime + clk_period * real'(random_range(5, 95)) / 100.0);
+  fork
+    begin
+      wait_until(start);
+      rst_n = 0;
+      #(clk_period * 16.0);
+      rst_n = 1;
+    end
+  join_none
+
+  @(negedge clk);
+  while (rst_n) @(negedge clk);
+  while (!rst_n) begin
+    if (since_fall >= 4 && (frag_ready || sec0_valid || sec1_valid || tag_valid))
+      fail($sformatf("core reset: %0d clk edges after rst_n fell frag_ready %0d sec0_valid %0d sec1_valid %0d tag_valid %0d, all must be low",
+                     since_fall, frag_ready, sec0_valid, sec1_valid, tag_valid));
+    if (since_fall >= 5) begin
+      if (withdraw) withdraw_beats();
+      else if (sender_done && beat_queue.size() == 0 && !have_current) send_tile(pick_any());
+      ready_force = '{after_force, after_force, after_force};
+    end
+    @(negedge clk);
+  end
+
+  offered_first = 0;
+  accept_cycle = -1;
+  while (since_rise <= 5) begin
+    if (since_rise <= 3 && (frag_ready || sec0_valid || sec1_valid || tag_valid))
+      fail($sformatf("core reset: %0d clk edges after rst_n rose frag_ready %0d sec0_valid %0d sec1_valid %0d tag_valid %0d, all must still be low",
+                     since_rise, frag_ready, sec0_valid, sec1_valid, tag_valid));
+    if (since_rise == 4) begin
+      if (!frag_ready) fail("frag_ready still low 4 clk edges after rst_n rose");
+      if (frag_valid) begin
+        offered_first = 1;
+        accept_cycle = cycle + 1;
+      end else if (need_beat) begin
+        fail("bench: no beat offered in the first cycle after the core reset");
+      end
+    end
+    if (since_rise == 5 && offered_first && last_beat_cycle != accept_cycle)
+      fail("the beat offered in the first cycle after the core reset was not taken in that cycle");
+    @(negedge clk);
+  end
+endtask
+
+// The core keeps running through a fabric reset: sectors and beats are taken
+// while ahb_hresetn is low, the counters carry on (the counter model checks
+// the reads), and a read in the first hclk cycle after the reset is answered.
+static task fabric_reset_in_traffic();
+  for (int i = 0; i < 2; i++) begin
+    int          in_flight;
+    int          first;
+    longint      fall_cycle;
+    longint      sectors_before;
+    logic [31:0] value;
+
+    if (i == 0) ready_force = '{2, 2, 2};
+    else set_ready(70, 70, 70);
+    repeat (random_range(100, 200)) @(posedge clk);
+    in_flight = u_ahb.push(u_ahb.word(0, REG_TILES_IN, 0));
+    repeat (random_range(1, 6)) @(posedge hclk);
+    @(negedge hclk);
+    u_ahb.start_bus_reset(8);
+    first = u_ahb.push(u_ahb.word(0, REG_SECTORS_CH1, 0));
+
+    while (ahb_hresetn) @(posedge clk);
+    fall_cycle = cycle;
+    sectors_before = u_sb.sectors_done;
+    while (!ahb_hresetn) @(posedge clk);
+    if (u_sb.sectors_done == sectors_before) fail("no sector was taken while ahb_hresetn was low");
+    if (last_beat_cycle <= fall_cycle) fail("no beat was taken while ahb_hresetn was low");
+
+    ahb_wait(first);
+    if (u_ahb.log_entry[first].error) fail("AHB read in the first hclk cycle after a fabric reset got ERROR");
+    check_transfer(first);
+    ahb_wait(in_flight);
+    check_transfer(in_flight);
+    read_ok(REG_TILES_IN, value);
+    read_ok(REG_SECTORS_CH0, value);
+    read_ok(REG_CTRL, value);
+    if (value != 1) fail($sformatf("CTRL reads %0d after a fabric reset alone", value));
+  end
+endtask
+
+static task merge_reset_round(int kind);
+  bit          held;
+  int          record;
+  logic [31:0] value;
+
+  held = kind == 0 || kind == 1 || kind == 4;
+  quiesce();
+  check_registers();
+  set_ready(100, 100, 100);
+  start_sender(40);
+  if (held) begin
+    hold_outputs();
+    if (kind == 1) begin
+      ready_force = '{2, 2, 2};
+      repeat (random_range(0, 6)) @(negedge clk);
+    end
+  end else begin
+    ready_force = '{2, 2, 2};
+    repeat (random_range(150, 300)) @(posedge clk);
+  end
+
+  // Round 2 cuts a tile, the others reset at a tile boundary with the input
+  // empty or stalled on credits
+  if (kind != 3) sender_stop = 1;
+  if (kind == 2) begin
+    @(negedge clk);
+    while (!(dist_count > 0 && dist_count < 4 && frag_valid)) @(negedge clk);
+  end else if (!held && kind != 3) begin
+    while (!sender_done || beat_queue.size() > 0 || have_current) @(posedge clk);
+  end
+  if (kind == 4 || kind == 5) void'(u_ahb.push(u_ahb.word(0, REG_TILES_IN, 0)));
+
+  record = resets;
+  case (kind)
+    0, 1, 2: fork
+      watched_core_reset(kind == 0 ? -1 : 2, kind != 2, 0);
+      ahb_around_reset(record, 16, kind != 1);
+    join
+    3: fabric_reset_in_traffic();
+    default: fork
+      watched_core_reset(kind == 4 ? -1 : 2, kind == 5, kind == 4);
+      begin
+        int index;
+        while (rst_n) @(negedge hclk);
+        u_ahb.start_bus_reset(8);
+        index = u_ahb.push(u_ahb.word(0, REG_CTRL, 0));
+        ahb_wait(index);
+        check_transfer(index);
+      end
+    join
+  endcase
+  wait_core_ready();
+
+  // Nothing was offered since the reset, so every counter reads zero
+  if (kind == 4) begin
+    repeat (20) @(posedge clk);
+    read_ok(REG_CTRL, value);
+    if (value != 1) fail($sformatf("CTRL reads %0d after both resets, expected 1", value));
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_ok(counter_addr(i), value);
+      if (value != 0) fail($sformatf("%s reads %0d after both resets with no traffic since, expected 0", reg_name(counter_addr(i)), value));
+    end
+  end
+
+  // Traffic again, fully checked
+  if (kind != 3) begin
+    while (!sender_done) @(posedge clk);
+    start_sender(40);
+  end
+  repeat (random_range(200, 400)) @(posedge clk);
+  stop_sender();
+  set_ready(100, 100, 100);
+  drain();
+  if (kind != 3) check_reset_values_after_core_reset();
+endtask
+
+static task test_merge_reset();
+  for (int kind = 0; kind < 6; kind++) merge_reset_round(kind);
+endtask
