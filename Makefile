@@ -30,7 +30,10 @@ LIBERTY_SOURCES := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_[SFT][S
 # then fit the machine's 15 cores. FLOW_THREADS set on the command line overrides every stage.
 SIX_THREAD_STAGES := cce:floorplan cce:power cce:scan cce:place cce_pipe:abstract_placed_SS
 stage_threads = $(or $(FLOW_THREADS),$(if $(filter $(1):$(2),$(SIX_THREAD_STAGES)),6,8))
-run_openroad = LEVEL=$(1) FLOW_THREADS=$(call stage_threads,$(1),$(3)) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
+# Each stage's time and peak memory go to build/stage_resources.log, from which runs side by side are planned
+TIME ?= /usr/bin/time
+run_openroad = LEVEL=$(1) FLOW_THREADS=$(call stage_threads,$(1),$(3)) $(TIME) -a -o $(BUILD)/stage_resources.log \
+  -f "$(1) $(3): %e s, peak %M KB, $(call stage_threads,$(1),$(3)) threads" $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log
 
 .PHONY: all lib pins synth synth-pipe synth-top outline outline-derive pipe top floorplan-% power-% scan-% place-% shift-% \
         cts-% grt-% route-% eco-% final-% gds-% \

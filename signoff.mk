@@ -13,10 +13,10 @@ SIGNOFF_INPUTS_cce := $(TOP)/final.odb $(TOP)/final.gds $(PIPE)/cce_pipe.lef $(P
   $(PIPE)/cce_pipe_TT.lib $(PIPE)/cce_pipe_FF.lib
 
 signoff-pipe: $(SIGNOFF_INPUTS_cce_pipe)
-	$(SIGNOFF) run signoff/cce_pipe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cce_pipe 2>&1 | tee $(BUILD)/signoff-cce_pipe.log
+	$(TIME) -a -o $(BUILD)/stage_resources.log -f "cce_pipe signoff: %e s, peak %M KB" $(SIGNOFF) run signoff/cce_pipe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cce_pipe 2>&1 | tee $(BUILD)/signoff-cce_pipe.log
 
 signoff-top: $(SIGNOFF_INPUTS_cce)
-	$(SIGNOFF) run signoff/cce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cce 2>&1 | tee $(BUILD)/signoff-cce.log
+	$(TIME) -a -o $(BUILD)/stage_resources.log -f "cce signoff: %e s, peak %M KB" $(SIGNOFF) run signoff/cce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cce 2>&1 | tee $(BUILD)/signoff-cce.log
 
 signoff: $(SIGNOFF_INPUTS_cce_pipe) $(SIGNOFF_INPUTS_cce)
 	status=0; \

@@ -135,9 +135,27 @@ logic packs into the 64.6 um between the two columns at the placement density of
 interface registers along the south edge. The north-east corner above the odd color array and the
 corners beside the pointer arrays stay nearly empty, which leaves room for the clock tree and
 later repair. Each array has a 2 um keep-out, in which the rows are cut. All 856 signal pins sit on
-the south edge on M5, at 0.096 um, in the order of the top's buses: the sector bus byte-interleaved
-at the west end, then clock, reset and scan, then the tile input with ``in_data`` from bit 0 to bit
-543, and the tag at the east end. Pins skip the M5 power straps.
+the south edge on M5, in the order of the top's buses: the sector bus byte-interleaved at the west
+end, then clock, reset and scan, then the tile input with ``in_data`` from bit 0 to bit 543, and
+the tag at the east end. Pins skip the M5 power straps.
+
+The pins stand at 0.144 um, every third M5 track, and span about 134 um of the pipe's 142 um. The
+reason is the far row. Its nets cross the near-row pipe on M7 (0.064 um pitch) and drop onto the
+far pipe's pins in the 10 um row channel. At 0.096 um the pins spanned 82 um, under which M7 keeps
+about 1,100 tracks once the top's supply straps and the router's 10% reserve are taken, for the 856
+nets of one pipe. The global router then spread them over the pipe's width and ran them sideways
+along the row channel to their pins. On top H's global route, read again with the check below,
+961 of the 2,565 far-row nets ran more than 2 um sideways there, the worst 45.7 um
+(``pipe[3].u_pipe/in_data[273]``). At 0.144 um the pins use under half of the M7 tracks above them, so each
+net comes down next to its pin. No pin stands under the pair of M7 supply straps on the pipe's
+centre line (x 69.8 to 72.2 um in the pipe). The global route stage counts the far-row nets that
+run more than 2 um sideways in the channel (``reports/row_channel_runs.rpt``).
+
+Every pin has a buffer of its own, placed at the pin in four rows along the south edge. An input's
+``BUFx2`` is the only load on its port net, and an output's ``BUFx6f`` drives only the wire to its
+pin, about 30 fF over the near row (45 fF in the SDC). Before, each output flop also drove logic
+inside the pipe, so the port net carried about 17 fF inside the pipe, and the timing model, which
+leaves out that net's resistance, put the clock-to-output arcs 24 to 117 ps early at SS.
 
 ``scripts/outline.py`` sets both outlines from the pipe's synthesis and writes them to
 ``build/cce_pipe/outline.tcl``. The pipe's core is its used area at 53% utilization:
@@ -428,13 +446,15 @@ and a ``BUFx6f`` that takes each output there and drives the strip. The wire bet
 131 um of the near row, where no cell can stand, so repair then works on the strip's side alone.
 Placement legalizes the 2,565 repeaters within 8.5 um of their places.
 
-The registers of the sector and tag outputs are moved to their pins after global placement, each with
-the two stored entries of its output buffer (``place_port_registers``). Placed by their fan-in, the
-sector channels' head registers sat 50 to 300 um from their pins, since both channels take sectors
-from every column, and ``sec1_ready`` (475 ps input delay) reached the head's 272 load multiplexers
-through 17 buffers, -138 ps at placement. With the head registers alone at the pins, the multiplexers
-stayed by the stored entries and the path crossed the strip twice (-324 ps), so the entries go too.
-The sector then crosses the strip once, from the column copies to the entries, in a cycle of its own.
+The registers that give a single sector or tag output are held at their pins through global
+placement (``place_port_registers``): the three entries of each bit of the output buffer and the
+``valid`` register. The entries reach their port through the buffer's AND-OR gate with the read
+select, so the search follows up to four logic levels from each port (``port_logic_levels``) and
+keeps the registers that reach one port alone. The read select, shared by a channel's 272 gates,
+is placed with the rest. Placed by their fan-in, the sector channels' output registers sat 50 to
+300 um from their pins, since both channels take sectors from every column, and each output then
+crossed the strip to its pin buffer. The sector crosses the strip once, from the column copies to
+the entries, in a cycle of its own.
 
 Placement repairs with the functional constraints. Because ``repair_design`` leaves a constant net
 alone, the scan controls are freed from their case analysis for the electrical repair only, which

@@ -371,6 +371,15 @@ proc align_macro_clocks {hung register_arrival root_net_name {parasitics placeme
       [$block findInst $buffer] setLocation [ord::microns_to_dbu [lindex $better 2]] [ord::microns_to_dbu [lindex $better 3]]
       estimate_parasitics -$parasitics
       lset hung $index 3 $better
+      # A level may give the leg from the buffer's new place to its first load repeaters of its own
+      if {[info exists ::macro_clock_repeat_moved] && $::macro_clock_repeat_moved} {
+        set output [[$block findInst $buffer] findITerm Y]
+        set first [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
+        lassign [iterm_location $first] load_x load_y
+        repeat_macro_clock [[$first getInst] getName] [[$first getMTerm] getName] \
+          [lindex $better 2] [lindex $better 3] $load_x $load_y
+        estimate_parasitics -$parasitics
+      }
     }
   }
 
@@ -393,6 +402,10 @@ proc repeat_macro_clock {inst_name term sx sy x y} {
   set across [expr {abs($x - $sx)}]
   set length [expr {$across + abs($top - $sy)}]
   set count [expr {int($length / $macro_clock_repeat)}]
+  # A pin beyond the rows always gets the last repeater under it, however short the leg in the rows
+  if {$y > $macro_clock_repeat_top && $count < 1} {
+    set count 1
+  }
   set load [[$block findInst $inst_name] findITerm $term]
   for {set index $count} {$index >= 1} {incr index -1} {
     # Along the horizontal leg first, then up to the last repeater under the pin
@@ -802,36 +815,143 @@ proc repeat_far_row_pins {input_cell output_cell} {
   puts "place: $inputs far-row inputs and $outputs far-row outputs repeated at the strip's top edge"
 }
 
-# Registers that take a port's data, or give it, through buffers and inverters alone
+# Each port's own buffer is put at its pin, in lanes of rows along the edge, so that the port net is
+# the short wire to the pin. Legalization later moves each by a few sites at most.
+proc place_port_buffers {lanes} {
+  global core_area
+  set block [ord::get_db_block]
+  set row_height [ord::microns_to_dbu 0.27]
+  set bottom [ord::microns_to_dbu [expr {[lindex $core_area 1] + 0.27}]]
+  set placed 0
+  foreach bterm [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$block getBTerms]] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set x [expr {[[$bterm getBBox] xMin] - [[$inst getMaster] getWidth] / 2}]
+    $inst setLocation $x [expr {$bottom + ($placed % $lanes) * $row_height}]
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+  puts "place: $placed port buffers at their pins"
+}
+
+# Far-row nets that run along the row channel between the pipe rows. Each should cross the channel
+# straight to its pin, so every guide in the channel counts by its distance from the pin.
+proc report_row_channel_runs {limit} {
+  global strip_top report_dir
+  set near_top 0
+  set far_bottom ""
+  set far {}
+  foreach inst [find_instances cce_pipe] {
+    set box [$inst getBBox]
+    if {[$box yMin] <= [ord::microns_to_dbu $strip_top]} {
+      set near_top [expr {max($near_top, [$box yMax])}]
+    } else {
+      lappend far $inst
+      set far_bottom [expr {$far_bottom eq "" ? [$box yMin] : min($far_bottom, [$box yMin])}]
+    }
+  }
+  if {$far_bottom eq ""} { stage_error "no far-row pipe found" }
+
+  set nets 0
+  set over 0
+  set worst 0
+  set worst_pin ""
+  set file [open $report_dir/row_channel_runs.rpt w]
+  foreach inst $far {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[sta::is_clock [sta::find_pin $pin]]} continue
+      set pin_x [lindex [iterm_location $iterm] 0]
+      set guides [$net getGuides]
+      if {![llength $guides]} { stage_error "$pin: net [$net getName] has no route guides" }
+      incr nets
+      set run 0.0
+      foreach guide $guides {
+        set box [$guide getBox]
+        if {[$box yMax] <= $near_top || [$box yMin] >= $far_bottom} continue
+        set low [ord::dbu_to_microns [$box xMin]]
+        set high [ord::dbu_to_microns [$box xMax]]
+        set run [expr {max($run, $low - $pin_x, $pin_x - $high)}]
+      }
+      if {$run > $limit} {
+        incr over
+        puts $file [format "%-40s %8.2f um" $pin $run]
+      }
+      if {$run > $worst} {
+        set worst $run
+        set worst_pin $pin
+      }
+    }
+  }
+  close $file
+  puts [format "grt: %d of %d far-row nets run over %.1f um sideways in the row channel, worst %.2f um (%s)" \
+    $over $nets $limit $worst $worst_pin]
+  return $over
+}
+
+# Registers that take a port's data, or give it, through buffers and inverters and up to
+# port_logic_levels other gates (the output buffers' AND-OR, the ready inputs' pointer logic)
 proc port_registers {port_pattern} {
+  set levels [expr {[info exists ::port_logic_levels] ? $::port_logic_levels : 0}]
   set registers {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![regexp $port_pattern [$bterm getName]]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set nets [list $net]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {[$bterm getIoType] eq "INPUT"} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [list $net $levels]]
+    set seen [dict create [$net getName] 1]
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net left
+      set queue [lrange $queue 1 end]
+      set next {}
+      if {$input} {
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} continue
           set inst [$iterm getInst]
-          if {[[$inst getMaster] isSequential]} {
-            if {[[$iterm getMTerm] getName] eq "D"} { dict set registers [$inst getName] 1 }
-          } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            lappend nets [[$inst findITerm Y] getNet]
+          set master [$inst getMaster]
+          if {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] in {D SI}} { dict set registers [$inst getName] 1 }
+            continue
+          }
+          if {[$master isBlock]} continue
+          set logic [expr {![regexp {^(BUF|INV|HB)} [$master getName]]}]
+          if {$logic && $left < 1} continue
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {$left - $logic}]]
+            }
           }
         }
       } else {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
           dict set registers [$inst getName] 1
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm A] getNet]
+          continue
         }
+        if {[$master isBlock]} continue
+        set logic [expr {![regexp {^(BUF|INV|HB)} [$master getName]]}]
+        if {$logic && $left < 1} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend next [list [$iterm getNet] [expr {$left - $logic}]]
+          }
+        }
+      }
+      foreach item $next {
+        set name [[lindex $item 0] getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        lappend queue $item
       }
     }
   }
@@ -841,7 +961,7 @@ proc port_registers {port_pattern} {
 # The clock gates over port registers are hung again so that their registers arrive near the mean
 # of the port registers that no gate drives. Each gate moves to the ungated tree net within reach
 # whose arrival brings its registers nearest that target, up to three times.
-proc align_port_branches {port_pattern root_net_name tolerance reach} {
+proc align_port_branches {port_pattern root_net_name tolerance reach {parasitics placement}} {
   set block [ord::get_db_block]
   set branches {}
   set ungated {}
@@ -930,7 +1050,7 @@ proc align_port_branches {port_pattern root_net_name tolerance reach} {
       connect_pin $to $pin
     }
     incr moved [llength $moves]
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
   }
 
   set all [lsearch -all -inline -not [lmap pin [concat $ungated {*}[dict values $branches]] { clock_arrival [sta::find_pin $pin] }] {}]

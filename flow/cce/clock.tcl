@@ -46,9 +46,16 @@ set realign_macro_clocks 1
 set macro_clock_repeat 60.0
 set macro_clock_repeat_top [expr {$strip_top - 1.0}]
 
+# When alignment moves a pipe's buffer, the leg from its new place to its first repeater is repeated
+# again. Left as it was, top H's legs ran up to 236 um unrepeated, and that wire's delay, the same at
+# every corner while the registers' tree speeds up, left pipe 4's clock pin 92 ps late at FF.
+set macro_clock_repeat_moved 1
+
 # That wire crosses 131 um of the near row with no repeater. It is driven by a BUFx24 and drawn
-# 0.16 um wide, the next width that M7 allows, at double spacing, for the 85 ps clock-path limit at
-# SS. On top D, at the minimum width and after a 326 um detour, the far-row pins saw up to 616 ps.
+# 0.16 um wide, the next width that M7 allows, at double spacing. On top D, at the minimum width and
+# after a 326 um detour, the far-row pins saw up to 616 ps. The extraction rules know one width a
+# layer and bill the wide wire at M7's minimum width (1,656 ohm over 132 um on top H), so what keeps
+# its far end under the 85 ps clock-path limit is the pipe's own buffer at its clock port.
 set macro_clock_crossing_buffer BUFx24_ASAP7_75t_L
 set macro_clock_crossing_ndr {M7 0.16 0.064}
 
@@ -75,3 +82,53 @@ proc macro_clock_lead {inst} {
 # leaves the latest pipe a step of the chain to be aligned with.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_margin 15
+
+# Port registers outside the gated branches are brought to the registers' mean arrival at global
+# route, on its wires, and the detailed router then routes the chains with the rest. Held at their
+# pins by the south edge, the sector channels' output registers sat on short leaves about 100 ps
+# ahead of the mean on top G's routed estimate. Each early leaf gets a chain of delay buffers. Done
+# in the ECO round on the route stage's extraction instead, the chains spread the port registers to
+# 64.6 ps at sign-off on top H, against 47.6 ps allowed.
+set port_leaf_ports {^(frag_|sec[01]_|tag_)}
+set port_leaf_buffer BUFx4_ASAP7_75t_L
+set port_leaf_tolerance 15.0
+set port_leaf_step 25.0
+set port_leaf_most 6
+
+proc align_port_leaves {} {
+  set block [ord::get_db_block]
+  set target [mean_register_arrival]
+  set leaves {}
+  foreach name [port_registers $::port_leaf_ports] {
+    set clock [[$block findInst $name] findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[string match ICG* [[$leaf getMaster] getName]]} continue
+    dict lappend leaves [$leaf getName] $name/CLK
+  }
+  set moves {}
+  dict for {leaf pins} $leaves {
+    set arrivals [lsearch -all -inline -not [lmap pin $pins { clock_arrival [sta::find_pin $pin] }] {}]
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count [expr {min($::port_leaf_most, round(($target - $mean) / $::port_leaf_step))}]
+    if {$target - $mean < $::port_leaf_tolerance || $count < 1} continue
+    lappend moves [list $leaf $count $mean [llength $pins]]
+  }
+  set inserted 0
+  foreach move $moves {
+    lassign $move leaf count mean registers
+    set input [[$block findInst $leaf] findITerm A]
+    lassign [iterm_location $input] x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $::port_leaf_buffer -load_pins [list [sta::find_pin $leaf/A]] \
+        -location [list $x $y] -buffer_name port_leaf_delay -net_name port_leaf_delayed
+      incr inserted
+    }
+    puts [format "grt: %s (%d port registers at %.1f ps) delayed by %d buffers toward %.1f ps" \
+      $leaf $registers $mean $count $target]
+  }
+  puts "grt: $inserted delay buffers on [llength $moves] port register leaves"
+}

@@ -40,93 +40,48 @@ set buffer_input_ports 1
 set far_row_repeaters {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # The output ports' registers stand at their pins. Placed by their fan-in, the sector channels' head
-# registers sat 50 to 300 um west of their pins, so sec1_ready reached its 272 loads through 17
-# buffers (-138 ps at placement) and each output crossed the strip to its pin buffer. The output
-# buffer's stored entries behind each head register go with it, and all are held there through
-# global placement, so that the head's load multiplexer, which ready selects, is placed by them.
-# Moved after global placement, the registers left their multiplexers behind and the path crossed
-# the strip twice (-327 ps).
+# registers sat 50 to 300 um west of their pins, and each output crossed the strip to its pin
+# buffer. Every register that gives one port alone (the output buffer's three entries of each bit,
+# and valid) is held there through global placement, in lanes of rows above the pins. The entries
+# reach their port through the buffer's AND-OR with the read select, which is shared by the whole
+# channel and is left to the placer.
 set pinned_port_registers {^(sec[01]_(valid|id|index|last|data)|tag_(valid|data))}
-set pinned_port_feeders {^u_merge\.u_channel[01]\.store}
-set pinned_port_feeder_depth 10
+set port_logic_levels 4
 
 proc place_port_registers {} {
   global pinned_port_registers core_area
   set block [ord::get_db_block]
   set row_height [ord::microns_to_dbu 0.27]
   set bottom [ord::microns_to_dbu [expr {[lindex $core_area 1] + 0.27}]]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp $pinned_port_registers $name]} continue
+    set pattern "^[string map {[ {\[} ] {\]}} $name]\$"
+    foreach register [port_registers $pattern] {
+      dict lappend ports $register [[$bterm getBBox] xMin]
+    }
+  }
+  # Registers of one pin share a lane of three rows; neighbouring pins take the next lanes
+  set by_pin {}
+  dict for {register xs} $ports {
+    if {[llength $xs] == 1} { dict lappend by_pin [lindex $xs 0] $register }
+  }
   set moved {}
   set count 0
-  foreach name [port_registers $pinned_port_registers] {
-    set inst [$block findInst $name]
-    set xs {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      foreach bterm [port_bterms [$iterm getNet]] {
-        lappend xs [[$bterm getBBox] xMin]
-      }
-    }
-    if {![llength $xs]} continue
-    set x [lindex $xs 0]
-    set lane [expr {$count % 4}]
-    $inst setLocation $x [expr {$bottom + $lane * $row_height}]
-    lappend moved $inst
-    set entry 0
-    foreach feeder [register_feeders $inst $::pinned_port_feeders $::pinned_port_feeder_depth] {
-      $feeder setLocation $x [expr {$bottom + (4 + 2 * $lane + $entry) * $row_height}]
-      lappend moved $feeder
-      incr entry
+  foreach x [lsort -integer [dict keys $by_pin]] {
+    set row [expr {($count % 4) * 3}]
+    foreach register [dict get $by_pin $x] {
+      set inst [$block findInst $register]
+      $inst setLocation $x [expr {$bottom + $row * $row_height}]
+      $inst setPlacementStatus FIRM
+      lappend moved $inst
+      incr row
     }
     incr count
   }
-  foreach inst $moved {
-    $inst setPlacementStatus FIRM
-  }
-  puts "place: [llength $moved] port registers and their buffer entries held at their pins"
+  puts "place: [llength $moved] port registers held at their pins"
   return $moved
-}
-
-# Registers whose names match a pattern within a number of logic levels ahead of a register's D
-proc register_feeders {inst pattern depth} {
-  set found {}
-  set nets [list [[$inst findITerm D] getNet]]
-  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set source [$driver getInst]
-      if {[[$source getMaster] isSequential]} {
-        if {[regexp $pattern [$source getName]]} { dict set found $source 1 }
-        continue
-      }
-      foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $found]
-}
-
-# Ports that a net reaches through buffers and inverters alone
-proc port_bterms {net} {
-  set bterms {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend bterms {*}[$net getBTerms]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $bterms
 }
 
 # Repair limit of the whole core, pipes included, which only the strip's rows can take
@@ -154,6 +109,10 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.10}
 # over it even when its range goes higher, though the pipe's abstract has nothing on M7. The pipe is
 # therefore a core cell while the global router runs, which leaves its M1 to M6 obstruction as it is.
 set global_route_open_masters {cce_pipe}
+
+# A far-row net should drop from M7 onto its pin without running along the row channel. The grid's
+# cells are about 1.1 um wide, so a guide more than 2 um beside the pin is a sideways run.
+set row_channel_run_limit 2.0
 
 # Global routing gets 30 rounds on the overflow and then goes on with what is left, which the
 # detailed router must clear.

@@ -19,3 +19,10 @@ proc macro_clock_lead {inst} {
 # Repeaters on a long macro clock wire; the arrays are all within reach of one buffer
 set macro_clock_repeat 60.0
 set macro_clock_repeat_top 1.0e6
+
+# The clock port gets a BUFx4 at the pin. Without it the far-row wire at the top, which crosses the
+# near row with no place for a repeater, ended on the pipe's 11.8 fF of port net and root buffers,
+# and its far end reached 117 ps of transition at TT on top H against the 85 ps limit. The extraction
+# counts that M7 wire at its minimum width, so widening it did not help.
+set clock_port clk
+set clock_port_buffer BUFx4_ASAP7_75t_L

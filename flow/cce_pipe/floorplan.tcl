@@ -45,8 +45,11 @@ foreach inst [find_instances fakeram7_*] {
 
 # South pins in the top's bus order, centred on the edge
 set pins [read_pin_order pins/cce_pipe.south.pins]
-set keep_outs [strap_keep_outs $die_width]
-set span [expr {[llength $pins] * $pin_pitch * 1.07}]
+set keep_outs [concat [strap_keep_outs $die_width] $pin_keep_outs]
+set span [expr {[llength $pins] * $pin_pitch * 1.09}]
 set start [expr {$pin_track_offset + round(($die_width - $span) / 2.0 / $pin_pitch) * $pin_pitch}]
 set end [place_edge_pins $pins south $pin_layer $start $pin_pitch $keep_outs]
 puts "floorplan: [llength $pins] south pins from $start to $end um"
+if {$end > $die_width} {
+  stage_error "south pins end at $end um, beyond the die's $die_width um"
+}

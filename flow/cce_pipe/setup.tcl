@@ -10,10 +10,15 @@ set core_area $pipe_core_area
 set target_utilization 0.53
 set place_density 0.60
 
-# The pipe's outputs are flops next to their pins, with no buffer between
-set buffer_output_ports 0
-# Sign-off wants a buffer between every input port and its logic
+# Every port gets a buffer of its own at its pin. Each output flop also drives logic inside the pipe,
+# so without one the port net carried about 17 fF inside the pipe and the timing model, which leaves
+# out that net's resistance, put the clock-to-output arcs 24 to 117 ps early at SS. The output
+# buffer drives the far-row wire alone (about 30 fF over the near row on M7, 45 fF in the SDC), and
+# each input is one light load at its pin. Both stand in four rows along the south edge.
+set buffer_output_ports 1
+set output_port_buffer BUFx6f_ASAP7_75t_L
 set buffer_input_ports 1
+set port_buffer_lanes 4
 
 # Repair stops short of 70% of the core, arrays included
 set repair_max_utilization 70
@@ -45,11 +50,18 @@ set congestion_cuts {}
 # Decaps after routing can break spacing to the wires.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Pins on the south edge, every other M5 track
+# Pins on the south edge, every third M5 track. A far-row pipe's nets reach it on M7 over the near
+# row. At 0.096 um the 856 pins spanned 82 um, under which M7 had about 1,100 free tracks for 856
+# nets, so the global router spread them over the pipe's width and ran them sideways in the row
+# channel to the pins. At 0.144 um the pins span about 134 um and need under half of M7 there.
 set pin_layer M5
 set pin_track_offset 0.012
 set pin_track_pitch 0.048
-set pin_pitch 0.096
+set pin_pitch 0.144
+
+# No pin under the pair of M7 supply straps that the top lays on each pipe's centre line (its
+# pipe_m7_strap, x 69.928 to 72.072 in the pipe), since a net could reach such a pin only sideways
+set pin_keep_outs {{69.8 72.2}}
 
 # Macro keep-out, also the row cut around each array
 set macro_halo 2.0

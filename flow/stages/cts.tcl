@@ -47,6 +47,20 @@ if {[info exists macro_clock_crossing_ndr]} {
   wide_macro_clock_crossings $hung
 }
 
+# A level's clock port may get a buffer of its own at the pin, so the wire outside sees one small
+# load. It goes in once the tree is complete and adds the same delay to every sink.
+if {[info exists clock_port_buffer]} {
+  set port [[ord::get_db_block] findBTerm $clock_port]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [expr {[ord::dbu_to_microns [$box yMin]] + [lindex $core_area 1] + 0.27}]
+  insert_buffer -buffer_cell $clock_port_buffer -net [[$port getNet] getName] -location [list $x $y] \
+    -buffer_name clock_port_buffer -net_name clock_port_driven
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: $clock_port_buffer at the $clock_port pin"
+}
+
 # The SDC again, now with its port delays against the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -22,6 +22,9 @@ foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
 foreach {name x0 x1 y0 y1} $congestion_cuts {
   report_cut_usage $name $x0 $x1 $y0 $y1
 }
+if {[info exists row_channel_run_limit]} {
+  report_row_channel_runs $row_channel_run_limit
+}
 
 # Macro clock pins aligned again on the routed clock wires. A far-row pipe's clock wire crosses the
 # near row on M7, and on the routed estimate the pipes' arrivals were up to 96 ps off the tree stage's.
@@ -35,6 +38,9 @@ if {[info exists realign_macro_clocks] && $realign_macro_clocks} {
     global_route -start_incremental {*}$incremental_args
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
     align_macro_clocks $hung [mean_register_arrival] $root_net_name global_routing
+    if {[info exists macro_clock_crossing_ndr]} {
+      wide_macro_clock_crossings $hung
+    }
     detailed_placement
     foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
     global_route -end_incremental {*}$incremental_args -congestion_iterations 5
@@ -42,6 +48,21 @@ if {[info exists realign_macro_clocks] && $realign_macro_clocks} {
   }
   estimate_parasitics -global_routing
   report_clock_tree grt_aligned
+}
+
+# A level's port-register branches and leaves aligned again on the global route's wires
+if {[info procs align_port_leaves] ne ""} {
+  estimate_parasitics -global_routing
+  foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
+  global_route -start_incremental {*}$incremental_args
+  foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
+  set root_net_name [[[[ord::get_db_block] findBTerm $macro_clock_port] getNet] getName]
+  align_port_branches $port_branch_ports $root_net_name $port_branch_tolerance $port_branch_reach global_routing
+  align_port_leaves
+  detailed_placement
+  foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
+  global_route -end_incremental {*}$incremental_args -congestion_iterations 5
+  foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
 }
 
 estimate_parasitics -global_routing

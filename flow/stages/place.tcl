@@ -19,10 +19,14 @@ report_stage global_place
 # alone. They are freed for the electrical repair, so that their nets get buffer trees for shift mode.
 foreach port $scan_controls { unset_case_analysis [get_ports $port] }
 if {$buffer_output_ports} {
-  buffer_ports -outputs
+  set cell_args [expr {[info exists output_port_buffer] ? [list -buffer_cell $output_port_buffer] : {}}]
+  buffer_ports -outputs {*}$cell_args
 }
 if {$buffer_input_ports} {
   buffer_ports -inputs
+}
+if {[info exists port_buffer_lanes]} {
+  place_port_buffers $port_buffer_lanes
 }
 if {[info exists far_row_repeaters]} {
   repeat_far_row_pins {*}$far_row_repeaters
