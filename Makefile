@@ -214,3 +214,4 @@ include ci.mk
 include handoff.mk
 include checks.mk
 include signoff.mk
+include mutants.mk

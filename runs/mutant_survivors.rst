@@ -100,21 +100,43 @@ The pipe configuration draws its mutants from ``cce_pipe`` and the units inside 
 top-level bench tests each one in all six pipes at once. The run of ``signoff run
 signoff/cce_pipe.toml --only lock,design,bench,coverage,mutants`` on the RTL of commit
 ``08aa632`` caught 26 of 30 and 19 of 20. It left five survivors, mutants 2, 6, 10 and 22 of the
-whole draw and mutant 101 of the control draw. None of them changes what the ports or the status
-registers show beyond what the specification allows, so the bench is unchanged. The top
-configuration's run on the same RTL caught 29 of 30 and 19 of 20, with mutants 29 and 101 of its
-own draw as above.
+whole draw and mutant 101 of the control draw. The top configuration's run on the same RTL caught
+29 of 30 and 19 of 20, with mutants 29 and 101 of its own draw as above.
+
+We drew the pipe's mutants again on the RTL of commit ``6d84e76`` with ``signoff run
+signoff/cce_pipe.toml --only design,mutants``. The mutants check passed in 265 s with 26 of 30
+and 19 of 20 caught, and the five survivors are those of the run on ``08aa632``, with the same
+changes:
+
+======  =======  ==========================  ====================================================================
+mutant  draw     place                       change
+======  =======  ==========================  ====================================================================
+2       all      ``rtl/cce_pass1.sv:282``    ``|acc[95:64]`` stuck at 1 as the condition of slot 2's term in ``holders_of_nonzero``
+6       all      ``rtl/cce_pipe.sv:283``     ``u_pass2.idle`` stuck at 1 in the pipe's ``idle``
+10      all      ``rtl/cce_pass2.sv:469``    bit 2 of ``room[9]`` stuck at 1 in ``room[b] > $signed(6'(o))`` of ``g_high_control[9].g_bit[2].valid``
+22      all      ``rtl/cce_pass2.sv:687``    ``!control[p]`` stuck at 1 in the logic of ``control_32``
+101     control  ``rtl/cce_pass2.sv:511``    ``word_index[0]`` stuck at 0 in ``!word_index[0]``, in the logic of ``raw_tail``
+======  =======  ==========================  ====================================================================
+
+The draw names no bit for mutant 22. The mutated netlist shows it at ``p`` = 105 in the inner
+``push(tag_32, control_8, 8)`` of ``control_32``. None of the five changes what the ports or the
+status registers show beyond what the specification allows, so the bench is unchanged. Mutants 10
+and 22 are now proved equivalent to the original, and mutants 2, 6 and 101 rest on the arguments
+below and on checks that are kept with this record (see the next section).
 
 Mutant 2 counts the pixels that hold slot 2 in pass one's test for a surely coded tile even when
 every residual of slot 2 is zero. A tile that passes the test with 53 holders of nonzero slots or
 fewer, but not once the holders of slot 2 are added, then waits for the raw decision, and pass
 two starts one cycle later with the same slots. Such a tile has two pointer planes and at least
-two sectors, and no case tile is one of them. We made 64 of them with the reference model (four
-fragments in every pixel, widths 1 to 3 on slots 0, 1 and 3, none on slot 2, ``L`` from 382 to
-472) and sent them in place of class 5 in the latency run. Their worst latency was 16 cycles
-without the mutant and 17 with it, and every sector and tag was correct. The specification
-gives no latency per tile, only the limit of 24 cycles, and one more cycle of pass two stays far
-inside the 32 cycles that a pipe stage may take per tile, so no test can tell the two apart.
+two sectors, and no case tile is one of them. The latency check makes 64 of them with the
+reference model, with four fragments in every pixel, 1 to 3 bits of width on each of slots 0, 1
+and 3 and none on slot 2. Their ``L`` is 367 to 457, and pass one counts 45 holders without the
+mutant and 60 with it. The latency run sends eight tiles of each class, so the check writes eight
+sets of case files, each with eight of the 64 tiles where the run takes class 5, and runs the
+latency test on each set. The worst latency is 16 cycles without the mutant and 17 with it, and
+every sector and tag is correct. The specification gives no latency per tile, only the limit of 24
+cycles, and one more cycle of pass two stays far inside the 32 cycles that a pipe stage may take
+per tile, so no test can tell the two apart.
 
 Mutant 6 drops pass two's term from the pipe's ``idle``, which ``STATUS`` shows. Pass two holds
 a tile from the cycle after the tile's last beat is written, when it may read the first word
@@ -125,17 +147,20 @@ buffer entries and one tile credit) comes back only when the tile's tag has left
 acknowledged. That is many cycles after pass two's last slot, since the packer must first close
 the last sector and the sector output must send it. So in every cycle in which pass two is busy,
 pass one or the sector output is busy too, and the other four terms already hold ``idle`` low.
-A check bound into every pipe for the twelve bench runs (outside the bench, which may not reach
-inside the design) found no cycle in which pass two was busy and the other four units idle.
+The check ``pipe_idle_check`` is bound into every pipe for the twelve bench runs (outside the
+bench, which may not reach inside the design). It keeps the flag without pass two's term, which is
+what mutant 6 makes, beside the real one and compares them in every cycle. It found no difference
+in 1,258,452 pipe cycles, 358,416 of them with pass two busy.
 
 Mutant 101 loads the raw tail register at every raw issue, not only at even words. The
 register is read only at the first issue of an odd word, which puts pixel 1's top byte at the
 bottom of slot 2 of the beat, and the second stage takes that value at the same edge at which
 the mutant overwrites it. Words of a raw tile issue in order, an even word once and then its odd
 word twice, and every tile starts at word 0, so the next read comes after the next even word,
-which reloads the register with the right byte in both designs. The same bound check compared
-the register at every read with a copy loaded at every raw issue, over all twelve runs, and
-found no difference.
+which reloads the register with the right byte in both designs. The check ``raw_tail_check`` is
+bound into pass two of every pipe for the same runs. It keeps a copy of the register loaded at
+every raw issue, as the mutant loads it, and compares it with the register at every read. It found
+no difference in 37,421 reads.
 
 Mutants 10 and 22 are in the controls of pass two's second compaction stage, which move each
 bit of a record down by the 8, 16 and 32 parts of its field's shift. Mutant 10 forces bit 2 of
@@ -145,13 +170,101 @@ zero after the first stage, so the extra controls move a zero down with field 9.
 leaves the 32 tag of bit 105 (byte 13) in place when the 8 control moves that bit, so the stale
 tag stays at a position that the bit has left. The bit had a shift of 40 to 47 or 56 to 63. A
 field's shift is at most 8 more than the one before it, so every bit that can move onto that
-position in the 8 or 16 step carries the 32 tag itself. We checked both on a bit model of the
-compaction network, which first matched the record layout of the specification on random
-width sets and found the change when the sign bit of the same ``room[9]`` compare was forced.
-For mutant 10 it found no difference in any of the 189,540 width sets in which the test changes
-(fields 8 to 11 exhaustively, over every sum of the widths before them, with three and four
-fragments), and for mutant 22 none in the 423,468 width sets that leave the tag behind. The
-model is a scratch script and is not kept in the repository.
+position in the 8 or 16 step carries the 32 tag itself.
+
+A bit model of the compaction network first backed both arguments. It was not kept, and a proof
+now replaces it. The proof reads pass two and a mutated copy with Yosys, each behind a descriptor
+as pass one makes it (every width 0 to 8, each slot width the sum of its channel widths). In both
+copies the per-tile constants (``length_2`` to ``length_4``, ``inner_2``, ``inner_3`` and
+``shift_held``) and the first stage registers pass their inputs straight through, and every other
+register becomes an input that both copies share. ABC then shows that every output and every
+register input of the two copies agree. That covers every value the design can give the mutated
+controls, because the descriptor stays put from the tile's setup until its release, the constants
+load from it at setup and one cycle later, and the second stage loads from the first stage only a
+word of the same tile after both loads. Both proofs close in under a second of ABC, after about
+30 s of Yosys::
+
+  pass: proof, mutant 10 (bit 2 of room[9] stuck at 1 in 'room[b] > $signed(6'(o))' for b = 9, o = 2): equivalent, UNSATISFIABLE  Time =     0.43 sec [31 s]
+  pass: proof, mutant 22 ('!control[p]' stuck at 1 for p = 105 in push(tag_32, control_8, 8)): equivalent, UNSATISFIABLE  Time =     0.02 sec [32 s]
+
+The sign-off tool's own proofs of all five survivors work from a start of zeros with 20 s of CPU
+each, and their logs are empty.
+
+Checks of the pipe-level survivors
+----------------------------------
+
+``mutants.mk`` runs the checks with ``make mutant-survivors``, and ``make mutant-proofs`` and
+``make mutant-bench-checks`` run the two halves. They are not part of CI and take eight to ten
+minutes on three threads. ``scripts/mutant_survivors.py`` writes each mutant into its own copy of
+``rtl/`` as an edit of the line that the draw names, and stops if that line no longer holds the
+text it expects. Each proof runs ``tests/proofs/pass2_compaction.tcl``, which uses the descriptor
+wrapper ``tests/proofs/pass2_descriptor.sv`` and the pass-through register
+``tests/proofs/cut_register.v``, and then ABC's ``iprove`` on the miter that it writes. A proof
+counts only when ABC answers, so an undecided proof fails. For the original RTL and every mutant
+the script builds the bench with Verilator, together with the bound checks of
+``tests/mutants/survivor_checks.sv``, and runs the twelve runs of the pipe configuration. Every
+survivor's copy passes all twelve runs, as in the draw. The latency check of mutant 2 runs the
+latency test on its eight sets of case files with the builds of the original, of mutant 2 and of
+its nearby mutant.
+
+Each check was seen to fail on a nearby mutant that changes behaviour and that the bench catches:
+
+========  =========================  ======================================================  ==============  ==========================================
+mutant    place                      change                                                  bench runs      check
+========  =========================  ======================================================  ==============  ==========================================
+near 2    ``rtl/cce_pass1.sv:282``   ``|acc[95:64]`` stuck at 0 in the same term             1 of 12 pass    latency check, 0 of 8 runs pass
+near 6    ``rtl/cce_pipe.sv:283``    ``pass2_idle`` stuck at 0 in the pipe's ``idle``        0 of 12 pass    ``pipe_idle``, 75,943 differences in 12 runs
+near 10   ``rtl/cce_pass2.sv:469``   sign bit of ``room[9]`` stuck at 1 in the same compare  3 of 12 pass    proof, not equivalent
+near 22   ``rtl/cce_pass2.sv:687``   ``!control[p]`` stuck at 0 for ``p`` = 41, same push    2 of 12 pass    proof, not equivalent
+near 101  ``rtl/cce_pass2.sv:511``   ``word_index[0]`` stuck at 1 in ``!word_index[0]``      1 of 12 pass    ``raw_tail``, 49 differences in 11 runs
+========  =========================  ======================================================  ==============  ==========================================
+
+The latency check fails on near 2 through a raw tile of class 8, which that mutant codes as if it
+were surely coded. The 64 tiles of mutant 2 have no residual on slot 2 and cannot show it::
+
+  pass: latency check on mutant near 2 ('|acc[95:64]' stuck at 0 in holders_of_nonzero): 0 of 8 runs pass, worst class 5 latency 16 cycles, BENCH FAIL at 5061.308 ns: sec0 data of ID 64 (case tile 264) sector 0:, fails as it must
+
+One mutant near mutant 22 changes behaviour and the bench misses it. We first took
+``!control[p]`` stuck at 0 for ``p`` = 105 as the nearby mutant of the proof. The proof rejects
+it, but all twelve runs pass. It drops the 32 tag of bit 105 whenever that bit holds a field bit
+whose shift has the 32 part and not the 8 part. ABC's counterexample has a pixel with four
+fragments and the widths 0, 1, 3, 8 on slot 0, 6, 4, 2, 6 on slot 1, 8, 8, 6, 2 on slot 2 and
+2, 6, 8, 2 on slot 3. Field 13 then has a shift of 48 and holds bits 104 to 109 after the first
+stage, so a one in its bit 1 ends up 32 places too high. The script keeps this mutant as
+``gap 22`` and reports it as a miss, so ``make mutant-survivors`` ends in FAIL until a case tile
+catches it::
+
+  pass: proof, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): different, SATISFIABLE (output = 0) Time =     0.02 sec [32 s]
+  MISS: bench, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): 12 of 12 runs pass, not caught [30 s]
+
+==========  ================================================  =============================================
+survivor    answer before                                     answer now
+==========  ================================================  =============================================
+2           64 model tiles in the latency run, not kept       latency check, 16 and 17 cycles
+6           bound check over the twelve runs, not kept        ``pipe_idle`` check, no difference
+10          bit model, 189,540 width sets, not kept           proof, equivalent
+22          bit model, 423,468 width sets, not kept           proof, equivalent
+101         bound check over the twelve runs, not kept        ``raw_tail`` check, no difference
+==========  ================================================  =============================================
+
+Mutants 6 and 101 are not proved. Their checks see only the cycles of the twelve runs, and the
+arguments above cover the rest. We tried a sequential proof of mutant 101 on pass two alone, with
+its clock gates turned into enables, free inputs and a start of zeros. ABC found a difference after
+ten cycles in a trace that drops ``desc_valid`` before the release and raises it again two cycles
+after a reset, neither of which pass one does. We did not check whether the difference depends on
+them, and the attempt is not kept. The proofs of mutants 10 and 22 take the descriptor's ranges
+from pass one and the loaded constants from the argument above, neither of which they prove. The
+latency of mutant 2 is checked on its 64 tiles only.
+
+Runs: ``signoff run signoff/cce_pipe.toml --only design,mutants`` on commit ``6d84e76`` (265 s in
+the mutants check), and ``make -f Makefile -f mutants.mk mutant-survivors`` on commit ``931ee1b``
+with ``BUILD`` set to a folder of its own (522 s). The pipe's RTL, its configuration, the case
+files and the model are the same in both commits, so the draw is too. Only the top level's RTL
+and bench changed between them. The make run ended with::
+
+  MISS: bench, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): 12 of 12 runs pass, not caught [30 s]
+  24 of 25 checks passed in 522 s
+  mutant_survivors: FAIL
 
 A bench error on the way
 ------------------------
