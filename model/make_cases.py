@@ -45,8 +45,9 @@ def head_length(counts):
             + model.COLOR_BITS * counts[0])
 
 
-def build_tile(rng, counts, widths):
-    """A tile with the given fragment counts whose widths come out exactly as given."""
+def build_tile(rng, counts, widths, ones=()):
+    """A tile with the given fragment counts whose widths come out exactly as given. Pixels in
+    ones get the residual -1 in every field of nonzero width, so all their record bits are ones."""
     holders = slot_holders(counts)
     anchor = [rng.getrandbits(32) for _ in range(model.SLOTS)]
 
@@ -60,10 +61,15 @@ def build_tile(rng, counts, widths):
         for index, width in enumerate(widths[slot]):
             if width == 0:
                 continue
-            if not holders[slot]:
+            others = [pixel for pixel in holders[slot] if pixel not in ones]
+            if not others:
                 raise ValueError(f"width on slot {slot}, which no pixel but the anchor has")
-            pixel = rng.choice(holders[slot])
+            pixel = rng.choice(others)
             residuals[pixel, slot][index] = extreme_residual(rng, width)
+
+    for pixel in ones:
+        for slot in range(counts[pixel]):
+            residuals[pixel, slot] = [-1 if width else 0 for width in widths[slot]]
 
     tile = []
     for pixel in range(model.PIXELS):
@@ -269,6 +275,106 @@ def mixed_tiles(rng, number):
     return tiles
 
 
+# Field placement in pass two. Field f (channel f % 4 of slot f // 4) moves down by its shift,
+# 8 f less the widths of the fields before it. The first compaction stage takes the shift's low
+# three bits, and the second takes its 8, 16 and 32 parts.
+FIELDS = model.SLOTS * model.CHANNELS
+
+
+def field_shifts(widths):
+    flat = [width for slot in widths for width in slot]
+    return [8 * field - sum(flat[:field]) for field in range(FIELDS)]
+
+
+def shift_parts(widths):
+    """(position, 32 part, 8 part) of every field bit in bytes 1 to 15 after the first stage."""
+    flat = [width for slot in widths for width in slot]
+    parts = set()
+    for field, shift in enumerate(field_shifts(widths)):
+        for bit in range(flat[field]):
+            position = 8 * field - shift % 8 + bit
+            if position >= 8:
+                parts.add((position, shift >> 5 & 1, shift >> 3 & 1))
+    return parts
+
+
+def shift_part_targets():
+    """Every (position, 32 part, 8 part) that some widths of 0 to 8 give a field bit."""
+    targets = set()
+    for field in range(1, FIELDS):
+        for shift in range(8 * field + 1):
+            for bit in range(8):
+                position = 8 * field - shift % 8 + bit
+                if position >= 8:
+                    targets.add((position, shift >> 5 & 1, shift >> 3 & 1))
+    return targets
+
+
+def spread_width(rng, total, fields):
+    widths = [0] * fields
+    for _ in range(total):
+        widths[rng.choice([index for index in range(fields) if widths[index] < 8])] += 1
+    return widths
+
+
+def aimed_widths(rng, target):
+    """Random widths that put a field bit at the target's position with its two shift parts."""
+    position, part_32, part_8 = target
+    while True:
+        field = rng.choice([field for field in (position // 8, position // 8 + 1) if 1 <= field < FIELDS])
+        shifts = [shift for shift in range(8 * field + 1)
+                  if shift >> 5 & 1 == part_32 and shift >> 3 & 1 == part_8
+                  and 0 <= position - 8 * field + shift % 8 <= 7]
+        if not shifts:
+            continue
+        shift = rng.choice(shifts)
+        bit = position - 8 * field + shift % 8
+        flat = (spread_width(rng, 8 * field - shift, field) + [rng.randint(bit + 1, 8)]
+                + [rng.randint(0, 8) for _ in range(FIELDS - 1 - field)])
+        widths = [flat[model.CHANNELS * slot:model.CHANNELS * slot + model.CHANNELS]
+                  for slot in range(model.SLOTS)]
+        assert target in shift_parts(widths)
+        return widths
+
+
+# Widths of the counterexample of the pass-two proof. Field 13 (G of slot 3) has a shift of 48,
+# the 32 part without the 8 part, and holds bits 104 to 109 after the first stage.
+PROOF_WIDTHS = [[0, 1, 3, 8], [6, 4, 2, 6], [8, 8, 6, 2], [2, 6, 8, 2]]
+SHIFT_PART_TILES = 10
+SHIFT_PART_TRIES = 1000
+
+
+def shift_part_widths(rng):
+    """Width sets, the proof's first, that together give every target. Each step keeps the best
+    of a batch of random widths aimed at targets still missing."""
+    chosen = [PROOF_WIDTHS]
+    missing = shift_part_targets() - shift_parts(PROOF_WIDTHS)
+    while missing:
+        order = sorted(missing)
+        best = max((aimed_widths(rng, rng.choice(order)) for _ in range(SHIFT_PART_TRIES)),
+                   key=lambda widths: len(shift_parts(widths) & missing))
+        chosen.append(best)
+        missing -= shift_parts(best)
+    return chosen
+
+
+def shift_part_tiles(rng):
+    # The anchor has fewer fragments than the pixels that carry every field, and one of those
+    # has all-ones records. Fewer fragments elsewhere keep the tile coded.
+    tiles = []
+    for widths in shift_part_widths(rng):
+        while True:
+            counts = random_counts(rng, rng.randint(1, 3), (1, 2, 3, 4), model.SLOTS)
+            ones = rng.choice([pixel for pixel in range(1, model.PIXELS) if pixel != counts.index(model.SLOTS)])
+            counts[ones] = model.SLOTS
+            tile = build_tile(rng, counts, widths, ones=(ones,))
+            if not model.analyse(tile)["raw"]:
+                break
+        tiles.append(tile)
+    assert len(tiles) == SHIFT_PART_TILES
+    return tiles
+
+
 def width_edge_tiles(rng, number):
     # One pixel decides each pair's width with a residual whose top magnitude bit is the bit
     # under test (2**top, or -(2**top) - 1 for the other sign), and every other residual is 0.
@@ -332,8 +438,9 @@ CLASSES = [
      "up to two fragments, widths 0 to 3"),
     (5, "three and four fragments", 64, many_fragment_tiles,
      "up to three or four fragments, widths 0 to 3"),
-    (6, "small anchor", 32, small_anchor_tiles,
-     "anchor with fewer fragments than another pixel"),
+    (6, "small anchor", 42,
+     lambda rng, number: small_anchor_tiles(rng, number - SHIFT_PART_TILES) + shift_part_tiles(rng),
+     "anchor with fewer fragments than another pixel (see below)"),
     (7, "L 2048", 8, full_length_tiles,
      "coded with L = 2048"),
     (8, "just raw", 8, over_length_tiles,
@@ -344,7 +451,7 @@ CLASSES = [
      "L = 256"),
     (11, "L 257", 8, lambda rng, number: boundary_tiles(rng, number, 257),
      "L = 257"),
-    (12, "mixed", 160, mixed_tiles,
+    (12, "mixed", 150, mixed_tiles,
      "one or two fragments, widths 0 to 6"),
     (13, "width edges", 60, width_edge_tiles,
      "one pixel decides each width, by each magnitude bit (see below)"),
@@ -416,10 +523,14 @@ def write_readme(path, rows):
 
     split_classes = [str(row["class"]) for row in rows if row["split"]]
     if split_classes:
-        split_note = ("Coded record pairs longer than 128 bits, sent as one record a slot, occur in class "
-                      + " and ".join(split_classes) + ".")
+        named = (f"class {split_classes[0]}" if len(split_classes) == 1
+                 else f"classes {', '.join(split_classes[:-1])} and {split_classes[-1]}")
+        split_note = f"Coded record pairs longer than 128 bits, sent as one record a slot, occur in {named}."
     else:
         split_note = "No coded tile here has a record pair longer than 128 bits."
+
+    small_anchor = next(row for row in rows if row["class"] == 6)
+    shift_first = small_anchor["first"] + small_anchor["tiles"] - SHIFT_PART_TILES
 
     text = f"""Top-level test cases
 ====================
@@ -462,6 +573,16 @@ the anchor then take at least 226 bits, which leaves at most 30 bits of records.
 Class 3 therefore holds the one-sector tiles with the most pass-two slots instead: two slots for
 the header, planes and anchor, and a non-empty slot for each of the eight record pairs.
 {split_note}
+
+The last {SHIFT_PART_TILES} tiles of class 6, from tile {shift_first} on, are chosen for pass two's compaction network.
+After its first stage each field bit sits at a position in bytes 1 to 15 that depends on the widths,
+and the second stage moves it by the 8, 16 and 32 parts of its field's shift.
+Across these tiles every position holds a field bit with each combination of the 8 and 32 parts
+that widths of 0 to 8 allow, {len(shift_part_targets())} pairs of position and combination in all.
+In each tile one pixel with four fragments has the residual -1 in every field, so each of these
+bits is a one in some record.
+Tile {shift_first} has the widths 0, 1, 3, 8 on slot 0, 6, 4, 2, 6 on slot 1, 8, 8, 6, 2 on slot 2
+and 2, 6, 8, 2 on slot 3, which give field 13 (G of slot 3) a shift of 48.
 
 In class 13 one pixel decides every slot and channel width with the top magnitude bit of its
 residual, and every other residual is zero.

@@ -388,3 +388,47 @@ def test_case_classes(fresh_cases):
     expected = {(position, field, value) for position in range(4) for field in range(16)
                 for value in [-1] + [sign * (1 << top) - (sign < 0) for top in range(7) for sign in (1, -1)]}
     assert edges == expected
+
+
+def record_ones(tile, info):
+    """(position, 32 part, 8 part) of the one bits of every record after pass two's first stage."""
+    flat = [width for slot in info["widths"] for width in slot]
+    ones = set()
+    for pixel in range(1, model.PIXELS):
+        slots = tile[pixel][0]
+        used = 0
+        for field in range(4 * info["counts"][pixel]):
+            slot, index = divmod(field, 4)
+            predicted = model.prediction(tile[0][0], info["anchor_count"], slot)
+            value = model.residual(model.channel(slots[slot], index), model.channel(predicted, index))
+            shift = 8 * field - used
+            for bit in range(flat[field]):
+                position = 8 * field - shift % 8 + bit
+                if value >> bit & 1 and position >= 8:
+                    ones.add((position, shift >> 5 & 1, shift >> 3 & 1))
+            used += flat[field]
+    return ones
+
+
+def test_shift_part_tiles(fresh_cases):
+    beats = read_memh(fresh_cases / "tiles.memh")
+    classes = read_memh(fresh_cases / "classes.memh")
+    last = max(index for index, kind in enumerate(classes) if kind == 6)
+    chosen = range(last + 1 - make_cases.SHIFT_PART_TILES, last + 1)
+
+    reached = set()
+    for index in chosen:
+        tile = model.beats_to_tile(beats[4 * index:4 * index + 4])
+        info = model.analyse(tile)
+        assert not info["raw"] and info["counts"][0] < 4
+        reached |= record_ones(tile, info)
+
+    # the proof's counterexample: a one in bit 1 of field 13, which has a shift of 48
+    tile = model.beats_to_tile(beats[4 * chosen[0]:4 * chosen[0] + 4])
+    info = model.analyse(tile)
+    assert info["widths"] == make_cases.PROOF_WIDTHS
+    assert (105, 1, 0) in record_ones(tile, info)
+
+    targets = make_cases.shift_part_targets()
+    assert len(targets) == 424
+    assert reached >= targets

@@ -150,7 +150,7 @@ pass one or the sector output is busy too, and the other four terms already hold
 The check ``pipe_idle_check`` is bound into every pipe for the twelve bench runs (outside the
 bench, which may not reach inside the design). It keeps the flag without pass two's term, which is
 what mutant 6 makes, beside the real one and compares them in every cycle. It found no difference
-in 1,258,452 pipe cycles, 358,416 of them with pass two busy.
+in 1,257,858 pipe cycles, 357,492 of them with pass two busy.
 
 Mutant 101 loads the raw tail register at every raw issue, not only at even words. The
 register is read only at the first issue of an odd word, which puts pixel 1's top byte at the
@@ -160,7 +160,7 @@ word twice, and every tile starts at word 0, so the next read comes after the ne
 which reloads the register with the right byte in both designs. The check ``raw_tail_check`` is
 bound into pass two of every pipe for the same runs. It keeps a copy of the register loaded at
 every raw issue, as the mutant loads it, and compares it with the register at every read. It found
-no difference in 37,421 reads.
+no difference in 37,420 reads.
 
 Mutants 10 and 22 are in the controls of pass two's second compaction stage, which move each
 bit of a record down by the 8, 16 and 32 parts of its field's shift. Mutant 10 forces bit 2 of
@@ -213,29 +213,86 @@ Each check was seen to fail on a nearby mutant that changes behaviour and that t
 mutant    place                      change                                                  bench runs      check
 ========  =========================  ======================================================  ==============  ==========================================
 near 2    ``rtl/cce_pass1.sv:282``   ``|acc[95:64]`` stuck at 0 in the same term             1 of 12 pass    latency check, 0 of 8 runs pass
-near 6    ``rtl/cce_pipe.sv:283``    ``pass2_idle`` stuck at 0 in the pipe's ``idle``        0 of 12 pass    ``pipe_idle``, 75,943 differences in 12 runs
+near 6    ``rtl/cce_pipe.sv:283``    ``pass2_idle`` stuck at 0 in the pipe's ``idle``        0 of 12 pass    ``pipe_idle``, 75,673 differences in 12 runs
 near 10   ``rtl/cce_pass2.sv:469``   sign bit of ``room[9]`` stuck at 1 in the same compare  3 of 12 pass    proof, not equivalent
 near 22   ``rtl/cce_pass2.sv:687``   ``!control[p]`` stuck at 0 for ``p`` = 41, same push    2 of 12 pass    proof, not equivalent
-near 101  ``rtl/cce_pass2.sv:511``   ``word_index[0]`` stuck at 1 in ``!word_index[0]``      1 of 12 pass    ``raw_tail``, 49 differences in 11 runs
+near 101  ``rtl/cce_pass2.sv:511``   ``word_index[0]`` stuck at 1 in ``!word_index[0]``      1 of 12 pass    ``raw_tail``, 46 differences in 11 runs
 ========  =========================  ======================================================  ==============  ==========================================
 
 The latency check fails on near 2 through a raw tile of class 8, which that mutant codes as if it
 were surely coded. The 64 tiles of mutant 2 have no residual on slot 2 and cannot show it::
 
-  pass: latency check on mutant near 2 ('|acc[95:64]' stuck at 0 in holders_of_nonzero): 0 of 8 runs pass, worst class 5 latency 16 cycles, BENCH FAIL at 5061.308 ns: sec0 data of ID 64 (case tile 264) sector 0:, fails as it must
+  pass: latency check on mutant near 2 ('|acc[95:64]' stuck at 0 in holders_of_nonzero): 0 of 8 runs pass, worst class 5 latency 16 cycles, BENCH FAIL at 5064.164 ns: sec0 data of ID 64 (case tile 274) sector 0:, fails as it must
 
-One mutant near mutant 22 changes behaviour and the bench misses it. We first took
+One mutant near mutant 22 changes behaviour, and at first the bench missed it. We first took
 ``!control[p]`` stuck at 0 for ``p`` = 105 as the nearby mutant of the proof. The proof rejects
-it, but all twelve runs pass. It drops the 32 tag of bit 105 whenever that bit holds a field bit
+it, but all twelve runs passed. It drops the 32 tag of bit 105 whenever that bit holds a field bit
 whose shift has the 32 part and not the 8 part. ABC's counterexample has a pixel with four
 fragments and the widths 0, 1, 3, 8 on slot 0, 6, 4, 2, 6 on slot 1, 8, 8, 6, 2 on slot 2 and
 2, 6, 8, 2 on slot 3. Field 13 then has a shift of 48 and holds bits 104 to 109 after the first
-stage, so a one in its bit 1 ends up 32 places too high. The script keeps this mutant as
-``gap 22`` and reports it as a miss, so ``make mutant-survivors`` ends in FAIL until a case tile
-catches it::
+stage, so a one in its bit 1 ends up 32 places too high. No case tile had such a pixel. The
+script keeps this mutant as ``gap 22``.
 
-  pass: proof, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): different, SATISFIABLE (output = 0) Time =     0.02 sec [32 s]
-  MISS: bench, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): 12 of 12 runs pass, not caught [30 s]
+The case generator now ends class 6 with ten tiles chosen for the second compaction stage, and
+tile 256, the first of them, has the counterexample's widths. In each of the ten tiles one pixel
+with four fragments has the residual -1 in every field, so every bit of its record is a one.
+After the first stage a field bit can sit at any position in bytes 1 to 15, and the 8 and 32
+parts of its field's shift can take any of their four combinations there, except that the 32
+part needs a position of 32 or more and both parts together need 40 or more. That gives 424
+pairs of position and combination. The generator starts from the counterexample's widths and adds
+the best of 1,000 random width sets, each aimed at a pair still missing, until the tiles hold a
+one at all 424. It took nine more. The 572 case tiles from before held a one at 380 of the
+pairs, and none at bit 105 with the 32 part alone. The bench reads exactly 572 case tiles in 14
+classes, so the ten tiles replace the last ten of class 12 (one or two fragments, widths 0 to 6),
+which keeps 150. They fit class 6 (anchor with fewer fragments than another pixel) because their
+anchors have one to three fragments, and class 6 grows to 42. The model test
+``test_shift_part_tiles`` checks tile 256 and the 424 pairs, and "Top-level test cases" (section
+"Classes") describes the tiles.
+
+The random run sends every case tile through every pipe. Four of the twelve runs now fail with
+``gap 22`` (backpressure, channels, core_reset and random), each on tile 256::
+
+  pass: proof, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): different, SATISFIABLE (output = 0) Time =     0.02 sec [29 s]
+  pass: bench, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): 8 of 12 runs pass, test=backpressure fails: BENCH FAIL at 4507.244 ns: sec1 data of ID 82 (case tile 256) sector 1:, caught [28 s]
+
+In the random run one bit of the tile's second sector differs::
+
+  BENCH FAIL at 1289.484 ns: sec0 data of ID 0 (case tile 256) sector 1:
+    got      681c50c9c395bb18e28244ee6a770ed4ec68495f0353efd60b62603f256a6b4b
+    expected 681c50c9c395bb18e28244ee6af70ed4ec68495f0353efd60b62603f256a6b4b
+
+The script already required the bench to catch ``gap 22`` and printed a failure of that check as
+MISS. It now prints FAIL, as for the other nearby mutants.
+
+A bit model of the second stage, which is not kept, shows how far the new tiles reach. They
+catch ``!control[p]`` stuck at 0 in the same push for every ``p`` from 32 to 127, which are the
+positions where a 32 tag can stand. The 572 case tiles from before missed it at ``p`` = 84 to 86,
+104, 105, 107, 108 and 122 to 127. Neither set tells ``!control[p]`` stuck at 1 apart from the
+original at any ``p``, which agrees with the proof of mutant 22 at ``p`` = 105.
+
+=============================================  ==============  ==============
+``gap 22``                                     before          after
+=============================================  ==============  ==============
+bench runs that catch it                       0 of 12         4 of 12
+``make mutant-survivors``                      24 of 25, FAIL  25 of 25, PASS
+``!control[p]`` stuck at 0 caught, bit model   83 of 96 ``p``  96 of 96 ``p``
+pairs of position and shift parts with a one   380 of 424      424 of 424
+=============================================  ==============  ==============
+
+The bench figures stay within their goals at both levels. Only the workload's sectors per tile
+moves, because the workload draws its small tiles from a class 12 that has ten fewer:
+
+==========================================  ========  ========
+figure (pipe and top configuration alike)   before    after
+==========================================  ========  ========
+``tiles_per_32_cycles`` (goal 6 or more)    7.6       7.6
+``workload_input_tiles_per_32_cycles``      7.84      7.84
+``workload_sectors_per_tile``               6.56      6.55
+``allraw_tiles_per_32_cycles``              6.91      6.91
+``latency_cycles`` (limit 24)               24        24
+``latency_class6_cycles``                   18        18
+random run, simulated cycles                24,012    24,012
+==========================================  ========  ========
 
 ==========  ================================================  =============================================
 survivor    answer before                                     answer now
@@ -265,6 +322,21 @@ and bench changed between them. The make run ended with::
   MISS: bench, mutant gap 22 ('!control[p]' stuck at 0 for p = 105 in push(tag_32, control_8, 8)): 12 of 12 runs pass, not caught [30 s]
   24 of 25 checks passed in 522 s
   mutant_survivors: FAIL
+
+With the new case tiles on the RTL and bench of commit ``6468c83`` we ran ``python3 -m pytest -q
+model`` (64 passed), ``signoff run signoff/cce_pipe.toml -j 3 --only design,bench,coverage`` and
+the same for ``signoff/cce.toml``, ``make -f Makefile mutant-survivors`` with ``BUILD`` set to a
+folder of its own, and ``signoff run signoff/cce_pipe.toml -j 3 --only design,mutants``. Both
+bench runs pass (15 of 15 and 16 of 16 items, coverage 3 of 3 at each level, 46 s and 50 s), and
+no bench run takes more than 1.6 s of its 8 s. The counts of the ``pipe_idle`` and ``raw_tail``
+checks above come from the make run, which ended with::
+
+  25 of 25 checks passed in 462 s
+  mutant_survivors: PASS
+
+The mutants check passed in 667 s with 26 of 30 and 19 of 20 caught and the same five survivors
+(2, 6, 10 and 22 of the whole draw, 101 of the control draw), so the new tiles kill none of them.
+We did not run the top configuration's mutant check with the new tiles.
 
 A bench error on the way
 ------------------------

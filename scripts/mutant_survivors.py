@@ -37,8 +37,9 @@ class Edit:
 
 
 # Mutants as changes of the RTL text: the survivors of the draw as it names them, and for each a
-# nearby mutant that changes behaviour. The line must hold the old text exactly once. The bench
-# misses "gap 22", which the proof shows to change the second stage, so it stays in as a listed miss.
+# nearby mutant that changes behaviour. The line must hold the old text exactly once. "gap 22" is a
+# second mutant next to 22 that the proof shows to change the second stage. Only the last tiles of
+# class 6, which put field bits at every shift of that stage, catch it, so it stays as their check.
 PASS2 = "rtl/cce_pass2.sv"
 PUSH_STUCK = [Edit(PASS2, 684, "input int distance);", "input int distance, input int stuck = -1);"),
               Edit(PASS2, 482, "push(tag_32, control_8, 8)", "push(tag_32, control_8, 8, 105)")]
@@ -311,7 +312,7 @@ def run_bench_checks(work, report, keys):
                          f"bench, {label}: {describe_runs(results)}, survives as in the draw [{elapsed:.0f} s]")
         else:
             report.check(not passed, f"bench, {label}: {describe_runs(results)}, {'not ' if passed else ''}caught "
-                                     f"[{elapsed:.0f} s]", "MISS" if key.startswith("gap") else "FAIL")
+                                     f"[{elapsed:.0f} s]")
             number = key.split()[1]
             if key.startswith("near") and number in BOUND:
                 (count, _, differences), runs = totals(results, BOUND[number])
