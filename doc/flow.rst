@@ -384,14 +384,16 @@ out up to 89 ps on the extracted wires. The final stage reads the ECO's database
 
 At the top, the ECO round also routes every net again from its guides (``eco_reroute_all``), since
 with only the changed nets unrouted the detailed router stopped on a pin that it could no longer
-reach between the kept wires (DRT-1231). Before repair it brings every early leaf of ungated port
-registers to the registers' mean with a chain of ``BUFx4`` delay buffers, about 25 ps each
-(``align_port_leaves``). Input and output delays count from the late arrival at the registers'
-mean, and a register captures at its own early arrival, so with 5% OCV on about 600 ps of tree a
-port register at the mean still loses about 30 ps against its input. The sector data registers,
-whose outputs have about 300 ps to spare at the pins, aim 30 ps past the mean. Further is not open
-to them: the port registers as a group stand about 40 ps ahead of the registers' mean, and sign-off
-holds every port register within 47.6 ps of the port registers' own mean.
+reach between the kept wires (DRT-1231).
+
+The port registers' clock is balanced at the tree stage and again at global route, on the global
+route's wires. Each gate over port registers is hung on the tree net that brings its registers
+nearest the mean of the ungated port registers (``align_port_branches``), and every early leaf of
+port registers gets a chain of ``BUFx4`` delay buffers, about 25 ps each, toward the registers' mean
+(``align_port_leaves``). The detailed router then routes the chains with everything else. Top H
+still added the chains in its ECO round on the route stage's extraction, and after its reroute the
+port registers spread to 64.6 ps at sign-off, against the 47.6 ps that sign-off allows around the
+port registers' own mean.
 
 The pipe's views are written from its final database with extracted wires, one corner a session,
 because with several corners loaded every view gets the slow corner's clock-to-output. The SDC leaves

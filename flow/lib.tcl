@@ -371,8 +371,10 @@ proc align_macro_clocks {hung register_arrival root_net_name {parasitics placeme
       [$block findInst $buffer] setLocation [ord::microns_to_dbu [lindex $better 2]] [ord::microns_to_dbu [lindex $better 3]]
       estimate_parasitics -$parasitics
       lset hung $index 3 $better
-      # A level may give the leg from the buffer's new place to its first load repeaters of its own
-      if {[info exists ::macro_clock_repeat_moved] && $::macro_clock_repeat_moved} {
+      # A level may give the leg from the buffer's new place to its first load repeaters of its own.
+      # Only on placement's estimates: inserted between the global router's incremental start and
+      # end, the repeaters stopped the next estimate (EST-0104, inconsistent parasitics state).
+      if {[info exists ::macro_clock_repeat_moved] && $::macro_clock_repeat_moved && $parasitics eq "placement"} {
         set output [[$block findInst $buffer] findITerm Y]
         set first [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
         lassign [iterm_location $first] load_x load_y
@@ -739,6 +741,7 @@ proc strengthen_clock_drivers {target ladders {rounds 3}} {
   for {set round 0} {$round < $rounds} {incr round} {
     set stronger {}
     foreach inst [$block getInsts] {
+      if {[info exists ::clock_drivers_kept] && [string match $::clock_drivers_kept [$inst getName]]} continue
       set master [[$inst getMaster] getName]
       set ladder {}
       foreach candidate $ladders {
@@ -994,7 +997,10 @@ proc align_port_branches {port_pattern root_net_name tolerance reach {parasitics
   # Arrivals are read for every branch before any moves, since each read after a change times the
   # whole design again
   set moved 0
-  foreach round {1 2 3 4} {
+  # With parasitics "none" one round is made and nothing is estimated: the caller routes the edits
+  # and estimates before the next round
+  set rounds [expr {$parasitics eq "none" ? {1} : {1 2 3 4}}]
+  foreach round $rounds {
     set sources [clock_sources $root_net_name]
     set moves {}
     dict for {head pins} $branches {
@@ -1036,7 +1042,12 @@ proc align_port_branches {port_pattern root_net_name tolerance reach {parasitics
       }
     }
     if {![llength $moves]} break
-    # Buffers go in while the parasitics still match the netlist, then the gates move
+    # Buffers go in while the parasitics still match the netlist, then the gates move. Edits between
+    # the global router's incremental start and end are made on placement's estimates, since a
+    # buffer inserted on the global route's wires stopped the stage (EST-0104).
+    if {$parasitics eq "none" && [llength $moves]} {
+      estimate_parasitics -placement
+    }
     foreach move [lsearch -all -inline -index 0 $moves delay] {
       lassign $move kind pin x y
       puts "cts: round $round, delay buffer ahead of $pin"
@@ -1050,9 +1061,16 @@ proc align_port_branches {port_pattern root_net_name tolerance reach {parasitics
       connect_pin $to $pin
     }
     incr moved [llength $moves]
-    estimate_parasitics -$parasitics
+    if {$parasitics ne "none"} {
+      estimate_parasitics -$parasitics
+    }
   }
 
+  # Arrivals are read again only where the edits have parasitics
+  if {$parasitics eq "none"} {
+    puts [format "grt: %d port register branches, %d moves toward %.1f ps" [dict size $branches] $moved $target]
+    return
+  }
   set all [lsearch -all -inline -not [lmap pin [concat $ungated {*}[dict values $branches]] { clock_arrival [sta::find_pin $pin] }] {}]
   puts [format "cts: %d port registers, %d behind %d gates, %d moves, arrival %.1f to %.1f ps against a target of %.1f ps" \
     [llength $all] [llength [concat {*}[dict values $branches]]] [dict size $branches] $moved \

@@ -117,6 +117,11 @@ proc align_port_leaves {} {
     if {$target - $mean < $::port_leaf_tolerance || $count < 1} continue
     lappend moves [list $leaf $count $mean [llength $pins]]
   }
+  # The arrivals above are the global route's; the buffers go in on placement's estimates, since one
+  # inserted on the global route's wires stopped the stage (EST-0104)
+  if {[llength $moves]} {
+    estimate_parasitics -placement
+  }
   set inserted 0
   foreach move $moves {
     lassign $move leaf count mean registers

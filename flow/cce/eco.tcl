@@ -3,15 +3,20 @@
 set eco_slew_margin 10
 set eco_setup_margin 5
 
-# Every net is routed again from its guides. With only the 9,169 changed nets unrouted, the detailed
-# router stopped in its third pass on a pin that it could no longer reach (DRT-1231,
-# u_merge.column[1].u_column.buffer[0].present.u_landing.landing_first_reg/D) between the kept wires.
-set eco_reroute_all 1
-
 # Clock drivers as in the pipe: top D's leaf buffers saw 85 to 88 ps at SS on the extracted wires.
 # After thirty resizes repair_design stopped on an inconsistent parasitics state (EST-0104), so
 # the wires are estimated and the route stage's extraction read again, as at the start of the stage.
 set eco_clock_slew_target 75.0
+
+# The pipe clock chain keeps its drivers. A resized driver's net is routed again, and on top H the
+# incremental global route sent pipe 4's resized leg onto M2 and M3, which put its clock pin 60 ps
+# later at FF and left 519 of its inputs short of hold.
+set clock_drivers_kept {macro_clock_*}
+
+# Hold repair aims 20 ps high. Between this round's estimate and the extraction of its routed result,
+# the endpoints that hold repair worked on lost up to 17.7 ps at FF and 19.8 ps at SS on top H
+# (95th percentile 9.8 and 12.1 ps), with only the changed nets routed again.
+set eco_hold_margin 20
 
 proc eco_edits {} {
   strengthen_clock_drivers $::eco_clock_slew_target $::clock_driver_ladders

@@ -2,8 +2,9 @@
 
 # The round's own estimate (route.spef, placement estimates on the changed nets) read setup 16.2 ps
 # better than a fresh extraction of its result (-8.2 against -24.4 ps), so repair aims 20 ps high.
-# On that extraction no pin was over the slew limit, so the slew margin stays at 10%.
-set eco_slew_margin 10
+# At a 10% slew margin one flop output that had gained a hold buffer reached 332 ps at sign-off
+# against the 320 ps limit, since the changed net was estimated from placement, so the margin is 20%.
+set eco_slew_margin 20
 set eco_setup_margin 20
 
 # Useful skew on the color arrays. Their enables missed setup by 5.5 and 1.9 ps through pass two's

@@ -48,7 +48,10 @@ foreach port $scan_controls { set_case_analysis 0 [get_ports $port] }
 # guides, stopped on the first move (GRT-0703, no route segment at a pin position).
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
   -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+# A level may repair hold here to a margin of its own (eco_hold_margin), set from the spread between
+# this round's estimate and the extraction of its routed result
+set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+repair_timing -hold -hold_margin $eco_margin -max_utilization $repair_max_utilization
 puts "eco: repair added [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells"
 
 # Legalization of new and resized cells only. A cell that repair left where it was is locked, since
@@ -82,30 +85,90 @@ foreach name $changed {
 }
 puts "eco: [llength $changed] nets changed, $unrouted of them had wires"
 
-# A level may route every net again from its guides (eco_reroute_all)
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
+# Kept nets whose wire the route stage's router split on a gcell line across one of their own pins
+# are routed again as well. The first three passes here visit every clip, and the clip beyond such a
+# split takes the pin in without any of its access points and stops the router (DRT-1231).
+proc split_off_access {net x y access_points} {
+  foreach iterm [$net getITerms] {
+    set on_pin 0
+    foreach geometry [$iterm getGeometries] {
+      set box [lindex $geometry 1]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set on_pin 1
+        break
+      }
+    }
+    if {!$on_pin} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] origin_x origin_y
+    set key [list [[$inst getMaster] getName] [[$iterm getMTerm] getName] [expr {$x - $origin_x}] [expr {$y - $origin_y}]]
+    if {![dict exists $access_points $key]} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set points [lmap point [$bpin getAccessPoints] { $point getPoint }]
+      foreach box [$bpin getBoxes] {
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        if {[list $x $y] ni $points} { return 1 }
+      }
     }
   }
-  puts "eco: the wires of all $unrouted routed nets removed"
+  return 0
 }
+
+set grid [$block getGCellGrid]
+set grid_lines {}
+foreach x [$grid getGridX] { dict set grid_lines x$x 1 }
+foreach y [$grid getGridY] { dict set grid_lines y$y 1 }
+set access_points {}
+foreach point [$block getAccessPoints] {
+  set mpin [$point getMPin]
+  if {$mpin eq "NULL"} continue
+  set mterm [$mpin getMTerm]
+  dict set access_points [list [[$mterm getMaster] getName] [$mterm getName] {*}[$point getPoint]] 1
+}
+set decoder [odb::dbWireDecoder]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension != 0} continue
+    if {![dict exists $grid_lines x$x] && ![dict exists $grid_lines y$y]} continue
+    if {[split_off_access $net $x $y $access_points]} {
+      lappend split_nets [$net getName]
+      break
+    }
+  }
+}
+foreach name $split_nets {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts "eco: [llength $split_nets] kept nets split on a pin away from its access points, routed again: [join $split_nets {, }]"
 
 # The changed nets go in on a bounded number of rounds, since the maze router otherwise spent over
 # half an hour on local overflow that the detailed router clears
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $report_dir/eco.congestion.rpt
+
+# The incremental global route also drops the wires of the unchanged nets that it routes again, so
+# the nets left to the detailed router are counted here
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr to_route }
+}
+puts "eco: $to_route nets without wires go to the detailed router"
 report_stage eco_placed
 report_worst_slack -min -digits 1
 
 # Nets that still have wires start with them, and the detailed router leaves them alone in its first
-# pass, so only the changed nets are routed there. The repair passes after it can still reroute a
-# neighbour next to a violation (225 of 32,688 nets in the first run).
+# three passes, so only the nets without wires are routed there. The repair passes after them can
+# still reroute a neighbour next to a violation (225 of 32,688 nets in the pipe's first run).
 set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco.drc.rpt -output_maze $level_dir/eco.maze.log \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1

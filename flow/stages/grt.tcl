@@ -50,19 +50,27 @@ if {[info exists realign_macro_clocks] && $realign_macro_clocks} {
   report_clock_tree grt_aligned
 }
 
-# A level's port-register branches and leaves aligned again on the global route's wires
+# A level's port-register branches and then leaves aligned again on the global route's wires, each in
+# a round of incremental routing of its own. The edits are routed before the next estimate, since an
+# estimate on the global route's wires with inserted buffers still unrouted stopped the stage
+# (EST-0104, inconsistent parasitics state).
 if {[info procs align_port_leaves] ne ""} {
-  estimate_parasitics -global_routing
-  foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
-  global_route -start_incremental {*}$incremental_args
-  foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
   set root_net_name [[[[ord::get_db_block] findBTerm $macro_clock_port] getNet] getName]
-  align_port_branches $port_branch_ports $root_net_name $port_branch_tolerance $port_branch_reach global_routing
-  align_port_leaves
-  detailed_placement
-  foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
-  global_route -end_incremental {*}$incremental_args -congestion_iterations 5
-  foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
+  foreach step {branches leaves} {
+    estimate_parasitics -global_routing
+    foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
+    global_route -start_incremental {*}$incremental_args
+    foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
+    if {$step eq "branches"} {
+      align_port_branches $port_branch_ports $root_net_name $port_branch_tolerance $port_branch_reach none
+    } else {
+      align_port_leaves
+    }
+    detailed_placement
+    foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
+    global_route -end_incremental {*}$incremental_args -congestion_iterations 5
+    foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
+  }
 }
 
 estimate_parasitics -global_routing
