@@ -143,15 +143,25 @@ module cce_merge #(
     return present && last && owner == pipe;
   endfunction
 
+  logic [2:0] stored0_last;
+  logic [2:0] stored1_last;
+  logic [2:0][2:0] stored0_owner;
+  logic [2:0][2:0] stored1_owner;
+
+  for (genvar i = 0; i < 3; i++) begin : g_stored
+    assign stored0_last[i] = channel0_stored[i][256];
+    assign stored1_last[i] = channel1_stored[i][256];
+    assign stored0_owner[i] = channel0_stored[i][SECTOR_BITS +: 3];
+    assign stored1_owner[i] = channel1_stored[i][SECTOR_BITS +: 3];
+  end
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       waiting0[p] = holds_last(take0, moving0_entry[256], moving0_entry[SECTOR_BITS +: 3], 3'(p));
       waiting1[p] = holds_last(take1, moving1_entry[256], moving1_entry[SECTOR_BITS +: 3], 3'(p));
       for (int i = 0; i < 3; i++) begin
-        waiting0[p] = waiting0[p]
-                   || holds_last(channel0_occupied[i], channel0_stored[i][256], channel0_stored[i][SECTOR_BITS +: 3], 3'(p));
-        waiting1[p] = waiting1[p]
-                   || holds_last(channel1_occupied[i], channel1_stored[i][256], channel1_stored[i][SECTOR_BITS +: 3], 3'(p));
+        waiting0[p] = waiting0[p] || holds_last(channel0_occupied[i], stored0_last[i], stored0_owner[i], 3'(p));
+        waiting1[p] = waiting1[p] || holds_last(channel1_occupied[i], stored1_last[i], stored1_owner[i], 3'(p));
       end
     end
   end
