@@ -13,10 +13,12 @@ set eco_clock_slew_target 75.0
 # later at FF and left 519 of its inputs short of hold.
 set clock_drivers_kept {macro_clock_*}
 
-# Hold repair aims 20 ps high. Between this round's estimate and the extraction of its routed result,
+# Hold repair aims 12 ps high. Between this round's estimate and the extraction of its routed result,
 # the endpoints that hold repair worked on lost up to 17.7 ps at FF and 19.8 ps at SS on top H
-# (95th percentile 9.8 and 12.1 ps), with only the changed nets routed again.
-set eco_hold_margin 20
+# (95th percentile 9.8 and 12.1 ps), with only the changed nets routed again. At 20 ps top I's round
+# put 9,590 hold buffers on 8,353 endpoints, some on setup paths, whose final stage then read
+# -92.3 ps behind a hold buffer that drove a 20 fF net.
+set eco_hold_margin 12
 
 proc eco_edits {} {
   strengthen_clock_drivers $::eco_clock_slew_target $::clock_driver_ladders

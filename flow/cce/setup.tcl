@@ -224,6 +224,35 @@ proc finish_power_grid {} {
   foreach obstruction $::m7_keep_outs { odb::dbObstruction_destroy $obstruction }
   puts "power: [llength $::m7_keep_outs] M7 keep-outs under the near row removed"
   close_near_row_channels
+  close_pipe_edges
+}
+
+# The pipe's abstract obstructs M1 to M6 only over its occupied area, 0.3 to 0.5 um short of its
+# west, east and north edges. On top I the router ran far-row nets on M5 up those slots inside the
+# near-row pipes, over the pipe's own wires at its edge, and LVS found three shorts. The slots are
+# closed here on M1 to M6; the south edge, where the pins are, stays open.
+set pipe_edge_keep_out 1.0
+
+proc close_pipe_edges {} {
+  global pipe_edge_keep_out
+  set block [ord::get_db_block]
+  set width [ord::microns_to_dbu $pipe_edge_keep_out]
+  set count 0
+  foreach inst [find_instances cce_pipe] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      odb::dbObstruction_create $block $layer $x0 $y0 [expr {$x0 + $width}] $y1
+      odb::dbObstruction_create $block $layer [expr {$x1 - $width}] $y0 $x1 $y1
+      odb::dbObstruction_create $block $layer $x0 [expr {$y1 - $width}] $x1 $y1
+      incr count 3
+    }
+  }
+  puts "power: $count obstructions close the pipes' west, east and north edges to M1 to M6"
 }
 
 # The far row's nets must cross the near row on M7. On top D, 226 of them went up the channels
