@@ -382,9 +382,13 @@ delay. At both levels the ECO then takes every clock buffer or gate whose loads 
 at SS one size up, round by round (``strengthen_clock_drivers``), since the tree stage's leaves came
 out up to 89 ps on the extracted wires. The final stage reads the ECO's database.
 
-At the top, the ECO round also routes every net again from its guides (``eco_reroute_all``), since
-with only the changed nets unrouted the detailed router stopped on a pin that it could no longer
-reach between the kept wires (DRT-1231).
+The ECO round routes only the nets whose pins changed, and with them every kept net whose wire the
+route stage's router split on a gcell line across one of its own pins away from the pin's access
+points. The router's first three passes visit every clip of the die, and the clip beyond such a
+split takes in the pin without any of its access points, which stopped the router (DRT-1231) until
+the top routed every net again (``runs/eco_routing.rst``). At the top the round repairs hold to a
+margin of its own (``eco_hold_margin``) and leaves the drivers of the pipe clock chain as they are,
+since a resized driver's net is routed again.
 
 The port registers' clock is balanced at the tree stage and again at global route, on the global
 route's wires. Each gate over port registers is hung on the tree net that brings its registers

@@ -107,12 +107,24 @@ top H, tag staged       cts        -36.7       -5,493.8
 top H, tag staged       grt        -59.3       -13,980.9              0 (95%)
 top H, tag staged       route      -68.9       -19,120.4              0          0
 top H, tag staged       final      -56.6       -8,073.0               0          0         113,200 (73%)
+pipe I, port buffers    place      -6.6        -60.5       -8.8       not run    not run   8,653 (51%)
+pipe I, port buffers    cts        -7.3        -8.6        +11.7                           9,081 (54%)
+pipe I, port buffers    grt        -10.5       -29.6       +10.5      0                    9,210 (54%)
+pipe I, port buffers    final      +7.0        0.0         +31.8      0          0         9,255 (55%)
+top I, ready off data   place      -22.8       -75.6       +25.2      not run    not run   111,689 (72%)
+top I, ready off data   cts        -49.4       -412.5      -1.6                            112,622 (73%)
+top I, ready off data   grt        -17.5       -68.9       -31.2      0 (93%)              112,680 (73%)
+top I, ready off data   route      -39.0       -1,750.9               0          0
+top I, ready off data   final      -92.3       -10,583.8   +14.8      0          0         113,495 (74%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows ``release 1.0`` are the release run of commit ``fc33328`` from a clean checkout
 (``runs/release_1_0.rst``), which gave the pipe's clean rebuild and top G again, stage by stage. The
 rows ``top H`` are the top on the registered tag choice of commit ``08aa632``, built beside it on 6
-threads (``runs/top_h.rst``); their hold and area columns were not read.
+threads (``runs/top_h.rst``); their hold and area columns were not read. The rows ``pipe I`` and
+``top I`` are the pipe with a buffer at each port and spread pins, and the top on the RTL whose sector
+``ready`` no longer reaches the data registers (``runs/pipe_ports.rst``, ``runs/top_i.rst``); the
+top's route row is the ECO round's reading of the route stage's extraction.
 
 The rows ``clean rebuild`` are the pipe built again from an empty build folder by ``make`` on 8
 threads, which repeated the signed-off pipe, and the rows ``top G`` the top on the RTL with the
