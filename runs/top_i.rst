@@ -100,10 +100,16 @@ One run of the sign-off command on top I, without ``--record``:
            fail lef/cce_pipe: 12 differences from the LEF that the layout was made with
    FAIL  routing      5 of 6 items passed
            fail rules/Min_Area/M1: 2 (clknet_leaf_16_clk, clknet_leaf_23_clk)
+   FAIL  drc          3 of 4 items passed
+           fail rule/M1.A.1: 2 of 'Min. area of M1 : 504nm2' at (275.66, 55.94) in cce, (219.93, 37.22) in cce
+   FAIL  levels       cce_pipe: build/signoff/cce_pipe/report.json says FAIL, but changed since: rtl/cce_merge.sv
+   FAIL  record       cell_area_um2 10026, setup_slack_ns -0.092294 against release 1.0's recorded figures
    PASS  design, size, structure, bench, equiv, coverage, crossings, placement, rtl, grid, power,
-         parasitics, corners, gatesim, ir, exceptions, constrained, sdc, mutants
+         parasitics, corners, gatesim, ir (1.26%), exceptions, constrained, sdc, mutants, goals
+   SIGNOFF FAIL cce (not signed off): 21 passed; failed: macros, routing, drc, lvs, clocks, levels, record; open: slack, electrical
 
-The port-register skew passed (it is not among the clock failures). Hold at FF fell from 1,210
+The port-register skew passed at 30.2 ps (limit 47.6 ps, 0 of 2,373 port registers over; top H
+64.6 ps). Hold at FF fell from 1,210
 misses at -35.4 ps on top H to 11 at -5.5 ps, and none of them is a pipe input, a landing buffer or a
 fragment input. The transitions fell from 69 pins to 35.
 
@@ -122,6 +128,12 @@ top's own tree, worst ``clkbuf_leaf_8_clk/A`` at 94.5 ps.
 What was not run
 ----------------
 
-The sign-off run's DRC had not ended when this record was written. Flat timing, scan shift, the
+The run took 63 min with a peak of 12.7 GB. The two M1 minimum-area faults lie on two clock leaf
+nets that the ECO round rerouted, and the levels failure comes from the merge's Icarus fix (commit
+after the pipe's sign-off run, a testbench file of the pipe's configuration). Flat timing, scan shift, the
 four-state run and the hand-off views of top I were not run. Top I is not a release, and its build
 does not show that ``make`` from a clean checkout gives the same database.
+
+.. image:: top_i_route.png
+   :width: 480
+   :alt: top I routed, drawn from its GDS
