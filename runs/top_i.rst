@@ -125,6 +125,32 @@ The own clock-path slew check (85 ps at every clock pin, on the sign-off parasit
 the far-row pipes' clock roots, which read 117 ps at TT on top H. At SS it fails on seven pins of the
 top's own tree, worst ``clkbuf_leaf_8_clk/A`` at 94.5 ps.
 
+Stage time and memory
+---------------------
+
+``make`` now logs each stage's wall time and the peak resident memory of its largest process
+(``build/stage_resources.log``). From this round, at 8 threads unless stated:
+
+=============================  ==========  ===============
+stage                          wall time   peak memory
+=============================  ==========  ===============
+pipe placement                 3.0 min     1.0 GB
+pipe detailed route            36.6 min    14.4 GB
+pipe ECO round                 14.7 min    15.9 GB
+pipe sign-off (-j 4)           20.6 min    6.2 GB
+top placement (6 threads)      11.2 min    2.5 GB
+top tree                       11.2 min    1.6 GB
+top global route               10.1 min    3.0 GB
+top detailed route             29.8 min    11.0 GB
+top ECO round                  28.9 min    13.6 GB
+top sign-off (-j 4)            63.1 min    12.7 GB
+=============================  ==========  ===============
+
+The sign-off figure is one process of several that run at once. While it ran beside a pipe ECO round
+(15 GB) and the top's second ECO round (13 GB), the machine had 5 GB of its 47 GB left, so two
+detailed routes and a block sign-off are the most that can share it, and the release runs the
+block's sign-off alone.
+
 What was not run
 ----------------
 
