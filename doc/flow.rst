@@ -388,7 +388,11 @@ points. The router's first three passes visit every clip of the die, and the cli
 split takes in the pin without any of its access points, which stopped the router (DRT-1231) until
 the top routed every net again (``runs/eco_routing.rst``). At the top the round repairs hold to a
 margin of its own (``eco_hold_margin``) and leaves the drivers of the pipe clock chain as they are,
-since a resized driver's net is routed again.
+since a resized driver's net is routed again. The pipe's round then extracts its own routed result
+in a session of its own and, where a pin is over the transition limit, sizes up that net's driver to
+10% under the limit on its extracted wire and routes the changed nets again, up to two passes
+(``eco_routed_slew_passes``), because the router's detours on changed nets, which the round's
+estimate cannot foresee, took four flop outputs of pipe I to 469 ps (``runs/eco_slew.rst``).
 
 The port registers' clock is balanced at the tree stage and again at global route, on the global
 route's wires. Each gate over port registers is hung on the tree net that brings its registers

@@ -7,6 +7,14 @@
 set eco_slew_margin 20
 set eco_setup_margin 20
 
+# No margin on the estimate covers a detour. At 20%, 13 other pins went over at SS, up to 469 ps at
+# hold7105/A on _03762_, a flop output whose three loads lie within 15 um and whose routed wire came
+# to 33.8 fF. The round therefore extracts its routed result and sizes up the drivers of the nets that
+# are over, to 10% under the limit on those wires, in at most two passes. Routed again, the four nets
+# of that build took the same detours, so the larger cells, not shorter wires, bring them under.
+set eco_routed_slew_passes 2
+set eco_routed_slew_margin 10
+
 # Useful skew on the color arrays. Their enables missed setup by 5.5 and 1.9 ps through pass two's
 # read control, which repair could not shorten, while their read paths kept 141 and 45 ps and their
 # inputs at least 15 ps of hold at FF. A BUFx3 and a BUFx6f ahead of each clock pin move slack from the

@@ -14,21 +14,28 @@ if {![file exists $level_dir/route.spef] || [file mtime $level_dir/route.spef] <
 
 # The route stage's extraction. Changed nets are estimated from placement, since on the routed wires
 # the global router checked its whole grid for each buffer.
-estimate_parasitics -placement
-foreach corner $repair_corners {
-  read_spef -corner [string tolower $corner] $level_dir/route.spef
+proc read_extraction {spef} {
+  estimate_parasitics -placement
+  foreach corner $::repair_corners {
+    read_spef -corner [string tolower $corner] $spef
+  }
 }
+read_extraction $level_dir/route.spef
 read_constraints
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock $clock_routing_layers
 report_stage eco_before
 
 # Nets and cells as routed
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
 set block [ord::get_db_block]
 set signatures_before [net_signatures]
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set cells_before [cell_states]
 
 set open_masters [expr {[info exists global_route_open_masters] ? $global_route_open_masters : {}}]
 foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
@@ -57,37 +64,27 @@ puts "eco: repair added [expr {[llength [$block getInsts]] - [dict size $cells_b
 # Legalization of new and resized cells only. A cell that repair left where it was is locked, since
 # the legalizer otherwise shifted about 650 um of neighbours and every shifted cell's nets then had
 # to be routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  set status [$inst getPlacementStatus]
-  if {$status ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "eco: [llength $locked] unchanged cells locked for legalization"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Old wires of every net whose pins changed or moved go, so that the detailed router routes those
-# nets from their new guides and keeps the wires of the rest
-set changed [changed_nets $signatures_before [net_signatures]]
-set unrouted 0
-foreach name $changed {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
+proc legalize_changed {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    set status [$inst getPlacementStatus]
+    if {$status ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+  puts "eco: [llength $locked] unchanged cells locked for legalization"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
 }
-puts "eco: [llength $changed] nets changed, $unrouted of them had wires"
+legalize_changed $cells_before
 
-# Kept nets whose wire the route stage's router split on a gcell line across one of their own pins
-# are routed again as well. The first three passes here visit every clip, and the clip beyond such a
-# split takes the pin in without any of its access points and stops the router (DRT-1231).
+# Kept nets whose wire the router split on a gcell line across one of their own pins are routed
+# again as well. The first three passes here visit every clip, and the clip beyond such a split takes
+# the pin in without any of its access points and stops the router (DRT-1231).
 proc split_off_access {net x y access_points} {
   foreach iterm [$net getITerms] {
     set on_pin 0
@@ -116,65 +113,218 @@ proc split_off_access {net x y access_points} {
   return 0
 }
 
-set grid [$block getGCellGrid]
-set grid_lines {}
-foreach x [$grid getGridX] { dict set grid_lines x$x 1 }
-foreach y [$grid getGridY] { dict set grid_lines y$y 1 }
-set access_points {}
-foreach point [$block getAccessPoints] {
-  set mpin [$point getMPin]
-  if {$mpin eq "NULL"} continue
-  set mterm [$mpin getMTerm]
-  dict set access_points [list [[$mterm getMaster] getName] [$mterm getName] {*}[$point getPoint]] 1
+# Old wires of every net whose pins changed or moved go, so that the detailed router routes those
+# nets from their new guides and keeps the wires of the rest
+proc free_changed_wires {signatures_before} {
+  set block [ord::get_db_block]
+  set changed [changed_nets $signatures_before [net_signatures]]
+  set unrouted 0
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: [llength $changed] nets changed, $unrouted of them had wires"
+
+  set grid [$block getGCellGrid]
+  set grid_lines {}
+  foreach x [$grid getGridX] { dict set grid_lines x$x 1 }
+  foreach y [$grid getGridY] { dict set grid_lines y$y 1 }
+  set access_points {}
+  foreach point [$block getAccessPoints] {
+    set mpin [$point getMPin]
+    if {$mpin eq "NULL"} continue
+    set mterm [$mpin getMTerm]
+    dict set access_points [list [[$mterm getMaster] getName] [$mterm getName] {*}[$point getPoint]] 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension != 0} continue
+      if {![dict exists $grid_lines x$x] && ![dict exists $grid_lines y$y]} continue
+      if {[split_off_access $net $x $y $access_points]} {
+        lappend split_nets [$net getName]
+        break
+      }
+    }
+  }
+  foreach name $split_nets {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  puts "eco: [llength $split_nets] kept nets split on a pin away from its access points, routed again: [join $split_nets {, }]"
 }
-set decoder [odb::dbWireDecoder]
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
-    lassign [$decoder getPoint_ext] x y extension
-    if {$extension != 0} continue
-    if {![dict exists $grid_lines x$x] && ![dict exists $grid_lines y$y]} continue
-    if {[split_off_access $net $x $y $access_points]} {
-      lappend split_nets [$net getName]
+
+# The changed nets go in on a bounded number of rounds, since the maze router otherwise spent over
+# half an hour on local overflow that the detailed router clears. Reports and logs take the name of
+# the round (eco, then eco_slew1 and on).
+proc route_changed {name} {
+  global report_dir level_dir route_end_iteration
+  set block [ord::get_db_block]
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $report_dir/$name.congestion.rpt
+
+  # The incremental global route also drops the wires of the unchanged nets that it routes again, so
+  # the nets left to the detailed router are counted here
+  set to_route 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr to_route }
+  }
+  puts "eco: $to_route nets without wires go to the detailed router"
+  report_stage ${name}_placed
+  report_worst_slack -min -digits 1
+
+  # Nets that still have wires start with them, and the detailed router leaves them alone in its
+  # first three passes, so only the nets without wires are routed there. The repair passes after
+  # them can still reroute a neighbour next to a violation (225 of 32,688 nets in the pipe's first
+  # run).
+  set route_start [clock seconds]
+  detailed_route -output_drc $report_dir/$name.drc.rpt -output_maze $level_dir/$name.maze.log \
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
+  puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
+  check_antennas -report_file $report_dir/$name.antenna.rpt
+  if {![design_is_routed]} {
+    stage_error "the design has unrouted nets"
+  }
+}
+
+free_changed_wires $signatures_before
+route_changed eco
+
+# Slew on the routed wires (eco_routed_slew_passes). The router can take a long detour on a changed
+# net, which its placement estimate cannot show, so the routed result is extracted, and the drivers of
+# the nets over the transition limit at the repair corners are sized up on those wires and their nets
+# routed again. This repeats until no pin is over or the level's number of passes is spent.
+#
+# The extraction runs in a session of its own on a copy of the database. extract_parasitics rewrites
+# the wires in memory, and the detailed router, which reads every wire back from the database, found
+# over 500,000 violations after it at the route stage.
+proc extract_routed {name} {
+  global level_dir platform_dir
+  set odb $level_dir/$name.odb
+  set spef $level_dir/$name.spef
+  write_db $odb
+  set script "
+    source flow/lib.tcl
+    read_physical_views
+    read_db $odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  "
+  if {[catch {exec [info nameofexecutable] -no_init -exit /dev/stdin << $script >& $level_dir/$name.log}]} {
+    stage_error "the extraction of the routed result failed, see $level_dir/$name.log"
+  }
+  file delete $odb
+  read_extraction $spef
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The smallest cell of the driver's own library and function that brings its net under the target on
+# the extracted wire, or the strongest if none does. repair_design is not used here: on these nets it
+# sized a flop up one step short of the limit and left another as it was, since it judges a rebuffer
+# on the net's placement estimate, which shows none of the detour.
+proc stronger_driver {inst net target} {
+  set cell [get_lib_cells -of_objects $inst]
+  sta::make_equiv_cells [$cell liberty_library]
+  set candidates {}
+  foreach candidate [sta::find_equiv_cells $cell] {
+    if {[get_property $candidate dont_use] || [get_property $candidate area] <= [get_property $cell area]} continue
+    lappend candidates [list [get_name $candidate] [get_property $candidate area]]
+  }
+  set choice ""
+  set choice_slew [net_slew $net]
+  foreach candidate [lsort -real -index 1 $candidates] {
+    replace_cell $inst [lindex $candidate 0]
+    set slew [net_slew $net]
+    if {$slew < $choice_slew} {
+      set choice [lindex $candidate 0]
+      set choice_slew $slew
+    }
+    if {$slew <= $target} {
+      set choice [lindex $candidate 0]
+      set choice_slew $slew
       break
     }
   }
+  replace_cell $inst [get_name $cell]
+  return [list $choice $choice_slew]
 }
-foreach name $split_nets {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-puts "eco: [llength $split_nets] kept nets split on a pin away from its access points, routed again: [join $split_nets {, }]"
 
-# The changed nets go in on a bounded number of rounds, since the maze router otherwise spent over
-# half an hour on local overflow that the detailed router clears
-global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $report_dir/eco.congestion.rpt
+set routed_slew_passes [expr {[info exists eco_routed_slew_passes] ? $eco_routed_slew_passes : 0}]
+set routed_slew_margin [expr {[info exists eco_routed_slew_margin] ? $eco_routed_slew_margin : $eco_slew_margin}]
+if {$routed_slew_passes > 0} {
+  set passes_start [clock seconds]
+  for {set pass 0} {1} {incr pass} {
+    extract_routed eco_routed
 
-# The incremental global route also drops the wires of the unchanged nets that it routes again, so
-# the nets left to the detailed router are counted here
-set to_route 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr to_route }
-}
-puts "eco: $to_route nets without wires go to the detailed router"
-report_stage eco_placed
-report_worst_slack -min -digits 1
+    # Pins over the limit at any repair corner, worst first
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set over {}
+    foreach {line pin limit slew} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)$} $text] {
+      if {![dict exists $over $pin]} { dict set over $pin [list $limit $slew] }
+    }
+    set worst [join [lmap {pin values} [lrange $over 0 9] { string cat "$pin [lindex $values 1] ps" }] {, }]
+    puts "eco: routed check $pass, [dict size $over] pins over the transition limit[expr {$worst eq {} ? {} : ": $worst"}]"
+    puts [format "eco: routed check %d, setup %s ps (total %s ps), hold %s ps (total %s ps)" $pass \
+      [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+      [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1]]
+    if {![dict size $over] || $pass == $routed_slew_passes} break
 
-# Nets that still have wires start with them, and the detailed router leaves them alone in its first
-# three passes, so only the nets without wires are routed there. The repair passes after them can
-# still reroute a neighbour next to a violation (225 of 32,688 nets in the pipe's first run).
-set route_start [clock seconds]
-detailed_route -output_drc $report_dir/eco.drc.rpt -output_maze $level_dir/eco.maze.log \
-  -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
-puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s"
-check_antennas -report_file $report_dir/eco.antenna.rpt
-if {![design_is_routed]} {
-  stage_error "the design has unrouted nets"
+    # Each net over the limit once, by its driving cell
+    set changes {}
+    dict for {name values} $over {
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets -quiet $name]}]
+      set drivers [expr {[llength $net] ? [get_pins -of_objects $net -filter "direction == output"] : {}}]
+      if {![llength $drivers]} {
+        puts "eco: $name is driven by no cell and is left as it is"
+        continue
+      }
+      set inst [[lindex $drivers 0] instance]
+      if {[dict exists $changes [get_full_name $inst]]} continue
+      set target [expr {[lindex $values 0] * (1.0 - $routed_slew_margin / 100.0)}]
+      set before [net_slew $net]
+      lassign [stronger_driver $inst $net $target] cell after
+      if {$cell eq ""} {
+        puts [format "eco: %s drives %.1f ps, and no larger cell of its kind drives less" [get_full_name $inst] $before]
+        continue
+      }
+      dict set changes [get_full_name $inst] [list $inst [get_name [get_lib_cells -of_objects $inst]] $cell $before $after]
+    }
+    if {![dict size $changes]} break
+
+    set signatures_before [net_signatures]
+    set cells_before [cell_states]
+    foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
+    global_route -start_incremental
+    foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
+    dict for {name change} $changes {
+      lassign $change inst from to before after
+      puts [format "eco: slew pass %d, %s %s -> %s (%.1f to %.1f ps on its routed wire)" [expr {$pass + 1}] \
+        $name $from $to $before $after]
+      replace_cell $inst $to
+    }
+    legalize_changed $cells_before
+    free_changed_wires $signatures_before
+    route_changed eco_slew[expr {$pass + 1}]
+  }
+  puts "eco: [dict size $over] pins over the transition limit after $pass slew passes on the routed wires, [expr {[clock seconds] - $passes_start}] s"
 }
 save_stage eco
