@@ -49,12 +49,14 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x28]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 600 $data_inputs
-# Functional inputs hold 30 ps inside the pipe. At the top the pipe's clock pin hangs on a long wire
-# and its registers are balanced against the top's at SS, so at FF the launching top register can
-# arrive ahead of them, and top H missed hold at 545 pipe inputs by up to 35.4 ps at FF. The scan
-# enable, which no functional repair sees, keeps a minimum of 0.
+# Functional inputs hold 10 ps inside the pipe. Top H, with no margin here and the inputs' pins packed
+# at 0.096 um, missed hold at 545 pipe inputs by up to 35.4 ps at FF. Top I, with port buffers, the
+# pins at 0.144 um and 30 ps here, had 44.6 ps at its worst pipe input at FF, and 30 ps cost 1,556
+# hold buffers, 1.1 points of the pipe's utilization. A pipe input's check at the top moves with this
+# margin, and flat timing reads hold inside a pipe up to 6 ps worse, so 10 ps leaves about 18 ps.
+# The scan enable, which no functional repair sees, keeps a minimum of 0.
 set_input_delay {*}$outside -min 0 $data_inputs
-set_input_delay {*}$outside -min -30 [get_ports {rst_n scan_in[*] in_valid in_first in_id[*] in_data[*] sec_credit tag_ack}]
+set_input_delay {*}$outside -min -10 [get_ports {rst_n scan_in[*] in_valid in_first in_id[*] in_data[*] sec_credit tag_ack}]
 set_output_delay {*}$outside -max 600 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 if {$mode eq "shift"} {

@@ -157,6 +157,12 @@ pin, about 30 fF over the near row (45 fF in the SDC). Before, each output flop 
 inside the pipe, so the port net carried about 17 fF inside the pipe, and the timing model, which
 leaves out that net's resistance, put the clock-to-output arcs 24 to 117 ps early at SS.
 
+The functional inputs keep 10 ps of hold inside the pipe (a minimum input delay of -10 ps in its
+SDC) for the top's context. Top H, with none, missed hold at 545 pipe inputs at FF. Top I, built on
+a pipe that kept 30 ps, had 44.6 ps at its worst pipe input at FF, and those 30 ps cost the pipe
+1,556 hold buffers and 1.1 points of utilization. A pipe input's check at the top moves with the
+margin, and flat timing reads hold inside a pipe up to 6 ps worse, so 10 ps leaves about 18 ps.
+
 ``scripts/outline.py`` sets both outlines from the pipe's synthesis and writes them to
 ``build/cce_pipe/outline.tcl``. The pipe's core is its used area at 53% utilization:
 
