@@ -59,6 +59,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 # this round's estimate and the extraction of its routed result
 set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 repair_timing -hold -hold_margin $eco_margin -max_utilization $repair_max_utilization
+if {[info procs eco_after_hold] ne ""} {
+  eco_after_hold $cells_before $eco_margin
+}
 puts "eco: repair added [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells"
 
 # Legalization of new and resized cells only. A cell that repair left where it was is locked, since
