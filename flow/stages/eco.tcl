@@ -42,6 +42,17 @@ foreach name $open_masters { [[ord::get_db] findMaster $name] setType CORE }
 global_route -start_incremental
 foreach name $open_masters { [[ord::get_db] findMaster $name] setType BLOCK }
 
+# Ties and buffers left driving nothing go in this round, so that the nets that fed them are routed
+# again with the rest. Removed by the final stage instead, two of them on top I's clock leaves left
+# their input wires' stubs on M1, which broke the minimum area rule.
+set removed 0
+foreach name [lmap net [$block getNets] { $net getName }] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  incr removed [remove_dead_drivers $net]
+}
+puts "eco: $removed dead ties and buffers removed"
+
 # A level's own edits ahead of repair
 if {[info procs eco_edits] ne ""} {
   eco_edits
