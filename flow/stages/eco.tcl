@@ -313,6 +313,10 @@ if {$routed_slew_passes > 0} {
       }
       set inst [[lindex $drivers 0] instance]
       if {[dict exists $changes [get_full_name $inst]]} continue
+      if {[info exists clock_drivers_kept] && [string match $clock_drivers_kept [get_full_name $inst]]} {
+        puts "eco: $name is driven by [get_full_name $inst], a kept clock driver, and is left as it is"
+        continue
+      }
       set target [expr {[lindex $values 0] * (1.0 - $routed_slew_margin / 100.0)}]
       set before [net_slew $net]
       lassign [stronger_driver $inst $net $target] cell after
