@@ -1,7 +1,8 @@
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on each (the pipe first, since
 # the top's levels check reads the pipe's report), then the own checks on their final outputs.
 # It takes hours, so it runs outside CI. A failed sign-off run stops nothing, and the target fails at
-# the end if anything failed. A release passes SIGNOFF_FLAGS="--record --release".
+# the end if anything failed. A release then runs the command with --release on each level, which
+# compares its figures with the record that this run writes.
 
 .PHONY: signoff signoff-pipe signoff-top
 
@@ -19,8 +20,7 @@ signoff-top: $(SIGNOFF_INPUTS_cce)
 	$(TIME) -a -o $(BUILD)/stage_resources.log -f "cce signoff: %e s, peak %M KB" $(SIGNOFF) run signoff/cce.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cce 2>&1 | tee $(BUILD)/signoff-cce.log
 
 # The pipe is built first, with the top's synthesis beside it. The pipe's sign-off run (6 GB) then goes
-# beside the top's build, and the top's run (13 GB) and the own checks come after it with nothing
-# else running.
+# beside the top's build, and the top's run (13 GB) and the own checks come after it.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_INPUTS_cce_pipe) $(PIPE)/cce_pipe.lef $(PIPE)/cce_pipe_SS.lib \

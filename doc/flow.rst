@@ -399,6 +399,17 @@ in a session of its own and, where a pin is over the transition limit, sizes up 
 10% under the limit on its extracted wire and routes the changed nets again, up to two passes
 (``eco_routed_slew_passes``), because the router's detours on changed nets, which the round's
 estimate cannot foresee, took four flop outputs of pipe I to 469 ps (``runs/eco_slew.rst``).
+The top runs one such pass. It leaves the kept clock drivers as they are.
+
+Hold repair judges a buffer by the best setup slack among the loads that it takes and by the
+design's worst slack. At the top, where the route stage's extraction already reads tens of ps short,
+it put a ``BUFx2`` on a 70 um net ahead of a landing register's load logic on top I, and that path
+signed off at -92.3 ps. After hold repair the top's round therefore takes out every new hold buffer
+with less than 30 ps of setup slack at its output, keeps its driver's net from hold repair, and
+repairs hold again, which moves the buffer further down the path (``eco_after_hold`` in
+``flow/cce/eco.tcl``). The round also removes ties and buffers that drive nothing before it routes,
+since the final stage's removal left the input wires of two such buffers on top I's clock leaves as
+M1 stubs under the minimum area.
 
 The port registers' clock is balanced at the tree stage and again at global route, on the global
 route's wires. Each gate over port registers is hung on the tree net that brings its registers

@@ -21,9 +21,16 @@ set eco_routed_slew_margin 10
 # read side to the write side, and hold repair takes the inputs that fall under the margin. The BUFx3
 # alone (about 21 ps at SS) drove the 25 fF clock pin at 110 ps, over the 85 ps clock-path limit, so
 # the BUFx6f drives the pin and the BUFx3 gives the delay.
+#
+# The pointer arrays get the same. With 10 ps of input hold in place of 30, the pipe's round read
+# -7.1 ps on its routed wires at u_pointer_odd's enable (a 33 fF net from a long-wire buffer) and
+# +1.1 ps at u_pointer_even's inputs, while their read paths kept 125.4 and 36.3 ps and their inputs
+# 19.7 and 16.4 ps of hold.
 set eco_clock_delays {
   u_color_odd.u_ram {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
   u_color_even.u_ram {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  u_pointer_odd.u_ram {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  u_pointer_even.u_ram {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 }
 
 # The tree stage's leaves came out up to 89 ps at SS on the extracted wires. Drivers go up one size a
