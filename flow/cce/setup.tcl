@@ -227,10 +227,11 @@ proc finish_power_grid {} {
   close_pipe_edges
 }
 
-# The pipe's abstract obstructs M1 to M6 only over its occupied area, 0.3 to 0.5 um short of its
-# west, east and north edges. On top I the router ran far-row nets on M5 up those slots inside the
-# near-row pipes, over the pipe's own wires at its edge, and LVS found three shorts. The slots are
-# closed here on M1 to M6; the south edge, where the pins are, stays open.
+# The pipe's abstract obstructs M1 to M6 only over its occupied area, 0.3 um short of its west and
+# east edges. On top I the router ran far-row nets on M5 up those slots inside the near-row pipes,
+# over the pipe's own wires at its edge, and LVS found three shorts. Those slots are closed here on
+# M1 to M6. The north edge stays open: closed as well, it left 331 violations that the detailed
+# router could not clear, every one where a far-row net drops from M7 at a near-row pipe's top edge.
 set pipe_edge_keep_out 1.0
 
 proc close_pipe_edges {} {
@@ -248,11 +249,10 @@ proc close_pipe_edges {} {
       set layer [[ord::get_db_tech] findLayer $name]
       odb::dbObstruction_create $block $layer $x0 $y0 [expr {$x0 + $width}] $y1
       odb::dbObstruction_create $block $layer [expr {$x1 - $width}] $y0 $x1 $y1
-      odb::dbObstruction_create $block $layer $x0 [expr {$y1 - $width}] $x1 $y1
-      incr count 3
+      incr count 2
     }
   }
-  puts "power: $count obstructions close the pipes' west, east and north edges to M1 to M6"
+  puts "power: $count obstructions close the pipes' west and east edges to M1 to M6"
 }
 
 # The far row's nets must cross the near row on M7. On top D, 226 of them went up the channels
