@@ -116,6 +116,16 @@ top I, ready off data   cts        -49.4       -412.5      -1.6                 
 top I, ready off data   grt        -17.5       -68.9       -31.2      0 (93%)              112,680 (73%)
 top I, ready off data   route      -39.0       -1,750.9               0          0
 top I, ready off data   final      -92.3       -10,583.8   +14.8      0          0         113,495 (74%)
+pipe, release 1.1       place      -6.6        -60.5       +11.2      not run    not run   8,653 (51%)
+pipe, release 1.1       cts        -7.3        -8.0        +11.7                           9,009 (53%)
+pipe, release 1.1       grt        -23.2       -164.0      +11.1      0                    9,134 (54%)
+pipe, release 1.1       route      -21.0       -110.2      +3.2       0          0
+pipe, release 1.1       final      +7.3        0.0         +28.6      0          0         9,179 (54%)
+top, release 1.1        place      -3.7        -29.5       +32.6      not run    not run   111,683 (72%)
+top, release 1.1        cts        -27.2       -41.9       +5.6                            112,432 (73%)
+top, release 1.1        grt        -17.9       -21.0       -35.6      0                    112,462 (73%)
+top, release 1.1        route      -28.2       -869.1      -32.5      0          0
+top, release 1.1        final      -36.9       -86.1       -10.8      0          0         112,847 (73%)
 ======================  =========  ==========  ==========  =========  =========  ========  ===================
 
 The rows ``release 1.0`` are the release run of commit ``fc33328`` from a clean checkout
@@ -125,6 +135,10 @@ threads (``runs/top_h.rst``); their hold and area columns were not read. The row
 ``top I`` are the pipe with a buffer at each port and spread pins, and the top on the RTL whose sector
 ``ready`` no longer reaches the data registers (``runs/pipe_ports.rst``, ``runs/top_i.rst``); the
 top's route row is the ECO round's reading of the route stage's extraction.
+The rows ``release 1.1`` are the build of ``make signoff`` that release 1.1 signed off
+(``runs/release_1_1.rst``), at the top on the ECO round's hold guard (``runs/eco_hold_guard.rst``);
+sign-off read the pipe's final at +7.3 ps and the top's at -50.7 ps, where the flow's own
+extraction reads -36.9 ps.
 
 The rows ``clean rebuild`` are the pipe built again from an empty build folder by ``make`` on 8
 threads, which repeated the signed-off pipe, and the rows ``top G`` the top on the RTL with the

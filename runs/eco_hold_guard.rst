@@ -1,5 +1,5 @@
 Top: hold repair kept off setup-critical paths, and dead buffers removed in the ECO round
-========================================================================================
+=========================================================================================
 
 Top I signed off at -92.3 ps of setup, 53 ps worse than the route stage's extraction (-39.0 ps).
 Every failing path ran through one hold buffer that the ECO round had put in front of a landing
