@@ -204,6 +204,11 @@ the channels and the side margins are also closed to M1 to M6 by routing obstruc
 up to the row channel, so that every far-row net crosses the near row on M7. On top D, 226 of the
 2,564 far-row nets went up those channels on M2 to M5 instead, about 340 um each, and reached up to
 994 ps of transition at the far pipes.
+The pipe's abstract leaves a slot of about 0.3 um open inside its west and east edges, where the
+pipe has wires of its own, so the top closes a 1 um band along both edges of every pipe to M1 to M6
+as well (on top I far-row nets ran up those slots and LVS found three shorts). The north edge stays
+open, since far-row nets drop from M7 there, and closing it left 331 violations that the detailed
+router could not clear.
 
 The height is the strip, two pipes, the row channel and a north margin of about 5 um, rounded up
 to the row: 75.06 + 2 x 121.23 + 10.26 + 5.13 = 332.91 um. The width is 1.4 times that, and the
