@@ -161,9 +161,9 @@ figures under the release bars:
    PASS  lvs, drc, routing, levels, goals, record, and 19 more
    SIGNOFF FAIL cce (not signed off): 25 passed; failed: macros, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Mutants at the top: 29 of 30 and 19 of 20 caught. The two survivors are pipe RTL drawn at the top
-(``rtl/cce_pass2.sv`` line 368, bit 0 of a claim's sum inverted, and line 284, ``!hold`` stuck at 1
-in ``issue``); neither has a test or a proof of its own yet.
+Mutants at the top: 29 of 30 and 19 of 20 caught. The two survivors are the ones of the earlier
+draws on this RTL, the ``claim`` comparison of pass two (``rtl/cce_pass2.sv`` line 368) and ``!hold``
+stuck at 1 in its ``issue`` (line 284), whose reasons stand in ``runs/mutant_survivors.rst``.
 
 Own checks
 ----------
