@@ -261,14 +261,12 @@ It leaves out:
 budgets count from a register arrival that the model does not have, it compares at each input the
 required time of the worst path and at each output its arrival, each of which moves the slack one
 for one. It fails on a difference over 10 ps at any port but the block's ``rst_n``. On release
-1.0's views the block's models came within 7.3 ps at SS and 3.5 ps at FF. Written without the two
-corrections, they had failed it by up to 49.6 ps at the inputs and 35 ps for hold at the outputs.
-The pipe's models fail it at their outputs. Its inputs come within 6 ps, but at the 45 fF that its
-SDC puts on each output, the clock-to-output arcs are 24 to 117 ps early at SS against the flat
-netlist. Each output flop also drives logic inside the pipe, so its port net carries 17 fF of its
-own (the median), and the model's gate table leaves out the resistance of that net. The pipe's model
-is therefore optimistic at its outputs, and paths from a pipe are judged by flat timing
-(``make flat-timing``).
+1.1's views the block's models came within 7.3 ps at SS and 3.3 ps at FF, and the pipe's within
+7.5 ps and 5.8 ps. Written without the two corrections, the block's had failed it by up to 49.6 ps at
+the inputs and 35 ps for hold at the outputs. The pipe's models of release 1.0 failed it at their
+outputs, 24 to 117 ps early at SS, because each output flop also drove logic inside the pipe and the
+model's gate table leaves out the resistance of the port net inside the pipe. Every pipe port now has
+a buffer of its own at its pin, so the port net is the wire to the pin alone.
 
 Estimates
 ---------
