@@ -3,9 +3,10 @@ Release 1.1
 
 Release 1.1 is commit ``bff2579``. Both levels were built by one ``make signoff`` in an empty build
 folder from a clean clone, and judged by ``signoff run --release`` at both levels. The pipe is signed
-off (``SIGNOFF PASS`` in both of its runs). The block is not: its release run ends ``SIGNOFF FAIL`` on slack, electrical rules, clock-pin slew
-at TT and the view of the pipe in its database, the four items that stand open in
-``signoff/pending``, and every other check passes, DRC, LVS and routing among them.
+off (``SIGNOFF PASS`` in both of its runs). The block is not: its release run ends ``SIGNOFF FAIL``
+on slack, electrical rules, clock-pin slew at TT and the view of the pipe in its database, the four
+items that stand open in ``signoff/pending``, and every other check passes, DRC, LVS and routing
+among them.
 
 The run
 -------
@@ -45,8 +46,8 @@ time (UTC)             commit               what happened
                                             checks and the top's hand-off views beside it
 =====================  ===================  =================================================================
 
-The commits after ``afed875`` changed only ``runs/signoff.csv``, the README, ``signoff/pending``
-and this record. Every stage of the final databases therefore ran on the files of commit
+The commits between ``afed875`` and ``bff2579`` changed only ``runs/signoff.csv``, the README and
+``signoff/pending``. Every stage of the final databases therefore ran on the files of commit
 ``afed875`` or on files that equal them, and ``make`` made every stage of both levels in this folder.
 
 Stage by stage
